@@ -1,0 +1,344 @@
+Meadowlark-OBS specification
+============================
+
+Meadowlark-OBS (top module ``obs_analyzer``) is the observation analyzer of a
+radio unit's digital front end. It captures a burst of the wideband
+observation receiver's output, splits it into the two transmit bands, aligns
+each band with the DPD output that produced it and fits a small memory model
+per band by least squares. It sends the fitted coefficients to the DPD
+adapter and streams each band's error, separated into its linear part and its
+cross-band intermodulation part.
+
+The block is hardened flat on ASAP7 at 1.1 GHz and placed twice on the chip.
+The ports, registers and reset rules are in the interface specification
+(``doc/interface.rst``). This document gives the data path bit-exactly, the
+schedule, the clocking and the floorplan. The Python reference model
+(``model/obs_model.py``) implements the same definitions, and where the two
+disagree the document is corrected.
+
+Notation
+--------
+
+All values are two's complement integers unless they are called unsigned. A
+complex value has an I part and a Q part of equal width, and a complex word
+holds I in its upper half and Q in its lower half. The following operators
+are used throughout.
+
+==================  ==========================================================
+operator            definition
+==================  ==========================================================
+``a >> n``          arithmetic shift right, rounding toward minus infinity
+``rnd(a, n)``       ``(a + 2^(n-1)) >> n`` for n > 0, and ``a`` for n = 0
+``sat(a, w)``       ``a`` clamped to the range of a w-bit signed integer
+``conj(a)``         ``a`` with its Q part negated
+``a * b``           exact complex product
+==================  ==========================================================
+
+Operation
+---------
+
+Processing runs in updates. One update is a capture followed by demux,
+alignment, accumulation, solve, coefficient output and separation. While
+``CTRL.ENABLE`` is 1 the core starts a new update as soon as the previous
+separation has finished, on the first cycle in which ``ref0_valid`` is high.
+The update phases and the memories that each phase uses are listed below.
+
+=====  ===================  ==============================  ====================================
+phase  name                 reads                           writes
+=====  ===================  ==============================  ====================================
+1      capture              ports                           capture 0 and 1, reference
+2      demux                capture 0 and 1, reference      band store, product self and cross
+3      alignment            reference, band store           lag registers
+4      accumulation         reference, products, band store accumulator
+5      solve                accumulator, working            working, coefficient registers
+6      coefficient output   coefficient registers           ``coef_*`` port
+7      separation           reference, product cross,       ``err0_*`` and ``err1_*`` ports
+                            band store
+=====  ===================  ==============================  ====================================
+
+The product builder runs during demux, because it reads only the reference
+store, which is complete when the capture ends.
+
+Capture
+~~~~~~~
+
+A capture starts on a cycle with ``ref0_valid`` high while the core waits for
+an update and ``CTRL.ENABLE`` is 1. That cycle is capture cycle k = 0, and the
+capture lasts exactly 2,048 cycles (k = 0 to 2,047). In cycle k the
+observation sample ``obs[k] = (obs_i, obs_q)`` is stored if ``obs_valid`` is
+high. If ``obs_valid`` is low, the sample is stored as zero and
+``FLAGS.OBS_GAP`` is set for this update, so the time base of the capture
+never slips.
+
+Capture SRAM ``c = k / 1024`` holds sample k at row ``(k / 4) mod 256``, slot
+``s = k mod 4``, bits ``[24s+23 : 24s]`` as ``{I[11:0], Q[11:0]}``. Bits 127
+to 96 are written as zero.
+
+During the same 2,048 cycles the reference store takes, for each band b, the
+first 512 cycles in which ``refb_valid`` is high. The m-th of them
+(m = 0 to 511) is ``x_b[m]``, stored in the reference SRAM at row
+``128 b + m / 4``, slot ``m mod 4``, bits ``[32s+31 : 32s]`` as
+``{I[15:0], Q[15:0]}``. A band that receives fewer than 512 references in the
+capture has the rest stored as zero and sets ``FLAGS.REF_SHORTb``. References
+arriving outside a capture are ignored.
+
+Band demux
+~~~~~~~~~~
+
+Both bands are formed in parallel from one read of the capture SRAMs, one
+wideband sample a cycle.
+
+NCO. Each band has a 16-bit phase accumulator ``P_b`` that is cleared by the
+core reset and adds ``NCO_FREQb`` (the active value) on every clk cycle. The
+accumulator value in capture cycle 0 is latched as ``phase0_b`` and reported
+in ``PHASE0``. The phase of capture sample k is
+``phi_b[k] = (phase0_b + k * NCO_FREQb) mod 2^16``. Its table index is
+``i = phi_b[k] >> 8``, and the table gives
+
+* ``cos_tab[i] = round(32767 * cos(2 pi i / 256))``
+* ``sin_tab[i] = round(32767 * sin(2 pi i / 256))``
+
+rounded to the nearest integer (no entry lies on a half).
+
+Mixer. The wideband sample is shifted down by the band's frequency:
+
+* ``z_i[k] = rnd(obs_i[k] * cos_tab[i] + obs_q[k] * sin_tab[i], 12)``
+* ``z_q[k] = rnd(obs_q[k] * cos_tab[i] - obs_i[k] * sin_tab[i], 12)``
+
+Both fit in 16 bits (at most 23,159 in magnitude), so no saturation is
+needed.
+
+Half-band stages. With ``z[k] = 0`` for k < 0, the first stage gives 1,024
+samples and the second 512, for I and Q alike:
+
+* ``h1 = [-1, 0, 9, 16, 9, 0, -1]``,
+  ``u[m] = rnd(sum over j = 0..6 of h1[j] * z[2m - j], 5)``, m = 0 to 1,023
+* ``h2 = [3, 0, -25, 0, 150, 256, 150, 0, -25, 0, 3]``,
+  ``y[m] = rnd(sum over j = 0..10 of h2[j] * u[2m - j], 9)``, m = 0 to 511,
+  with ``u[m] = 0`` for m < 0
+
+The gains bound ``u`` to 26,055 and ``y`` to 31,143 in magnitude, so both fit
+in 16 bits. Sample ``y_b[m]`` is stored in the band store at row
+``128 b + m / 4``, slot ``m mod 4``, in the reference layout.
+
+Product builder
+~~~~~~~~~~~~~~~
+
+For each band b and index m = 0 to 511, with ``x = x_b[m]`` and
+``o = x_(1-b)[m]`` (the other band's reference at the same index):
+
+* ``q_s = min((x_i^2 + x_q^2 + 2^14) >> 15, 65535)`` (unsigned)
+* ``q_c = min((o_i^2 + o_q^2 + 2^14) >> 15, 65535)`` (unsigned)
+* ``self_b[m] = sat(rnd(x * q_s, 16), 16)`` per part
+* ``cross_b[m] = sat(rnd(x * q_c, 16), 16)`` per part
+
+``self_b`` approximates ``x_b |x_b|^2 / 2^31`` and ``cross_b`` approximates
+``x_b |x_o|^2 / 2^31``. They are stored in the product self and product cross
+SRAMs in the reference layout.
+
+Basis
+~~~~~
+
+The basis at sample n (n = 0 to 511) has twelve complex columns, numbered
+``c = 4 t + d`` for term t and tap d (d = 0 to 3):
+
+* term 0: ``x_b[n - d]``
+* term 1: ``self_b[n - d]``
+* term 2: ``cross_b[n - d]``
+
+with every value zero for an index below 0. The observation paired with
+sample n is ``v_b[n] = y_b[n + lag_b - 1]``, zero for an index outside 0 to
+511, where ``lag_b`` is the band's locked lag.
+
+The reference and both product SRAMs are read at the same row, 384 bits, and
+a register holds the previous row. A shared window shift picks the four taps
+of each term for sample phase ``n mod 4`` from the two rows, which gives the
+twelve columns (the basis bus). The band store is read at row
+``(n + lag_b - 1) / 4`` to give ``v_b[n]``.
+
+MAC lanes
+~~~~~~~~~
+
+The core has ``MAC_LANES`` lanes (package ``obs_pkg``, 3 to 6, set to 4). A
+lane takes two complex 16-bit operands ``a`` and ``b`` per cycle and forms
+``p = conj(a) * b``. Each part of ``p`` (33 bits) is rounded to 27 bits,
+``p' = rnd(p, 6)``, and added into a 36-bit accumulator per part. A dot
+product starts from an initial value (zero except in the solver). With 512
+products of at most 2^26 in magnitude, the accumulator cannot overflow.
+
+Alignment
+~~~~~~~~~
+
+For each band and each lag l = 0 to 15, one lane forms
+
+``C_b[l] = sum over n = 0..496 of rnd(conj(x_b[n]) * y_b[n + l], 6)``
+
+Lane j of pass p takes lag ``p * MAC_LANES + j``, so a band takes
+``ceil(16 / MAC_LANES)`` passes. The measured lag of the band is the l with
+the largest ``|C_I| + |C_Q|``, the smallest such l on a tie, and is reported
+in ``LAGS``.
+
+The locked lag ``lag_b`` is set to the measured lag by the first accumulation
+after the band's sums are empty, and is used by every later accumulation and
+separation until the sums are cleared. Every capture in one sum therefore
+uses one lag. A fresh alignment runs in every update so that software can
+watch the delay drift.
+
+Accumulation
+~~~~~~~~~~~~
+
+Per band the accumulation forms the 78 entries of the upper triangle of the
+Hermitian Gram matrix and the 12 entries of the cross vector:
+
+* ``G_b[j][k] = sum over n = 0..511 of rnd(conj(col_j[n]) * col_k[n], 6)``,
+  j <= k
+* ``r_b[j] = sum over n = 0..511 of rnd(conj(col_j[n]) * v_b[n], 6)``
+
+Entry e = 0 to 77 is ``G[j][k]`` in row-major order of the upper triangle
+((0,0), (0,1), ..., (0,11), (1,1), ..., (11,11)), and e = 78 to 89 is
+``r[e - 78]``. Lane j of pass p takes entry ``p * MAC_LANES + j``, so a band
+takes ``ceil(90 / MAC_LANES)`` passes over its 512 samples.
+
+After each pass every lane's 36-bit sums are added into the accumulator SRAM,
+row ``90 b + e``, as ``{I[63:0], Q[63:0]}``. If the band is empty the sum is
+written sign-extended. Otherwise the stored value becomes
+``sat(old + sum, 64)`` per part, and ``FLAGS.SATb`` is set if any part
+saturates. The band's empty flag is cleared when all 90 entries of the
+accumulation have been stored. A core reset or a clear sets both empty flags,
+clears the saturation flags and unlocks both lags.
+
+Note that saturation needs more than 2^28 full-scale captures, so a bench run
+cannot reach it. The saturating adder is covered by its own proof.
+
+Solver
+~~~~~~
+
+The solver runs once per band and update, on the accumulated sums, band 0
+first. Its values are 16-bit complex mantissas whose scale is set per column
+by a power of two, and its dot products run on lane 0.
+
+Column scaling. For each column j, ``D_j`` is the I part of ``G[j][j]``, and
+``s_j`` is the smallest integer s >= 0 with ``D_j < 2^(14 + 2s)``. The scaled
+matrix and the right-hand side are
+
+* ``A[j][k] = sat(rnd(G[j][k], s_j + s_k), 16)`` per part, for j <= k, and
+  ``A[k][j] = conj(A[j][k])``
+* ``t`` is the smallest integer t >= 0 such that, for every j and both parts,
+  ``r[j] >> (s_j + t)`` lies in ``[-2^14, 2^14)``
+* ``w_j = sat(rnd(r[j], s_j + t), 16)`` per part
+
+Cholesky. With the loading ``LOAD`` (unsigned) and ``L`` held as 16-bit
+mantissas, for j = 0 to 11:
+
+1. ``acc = (A[j][j]_I + LOAD) << 10`` minus the lane sum of
+   ``rnd(conj(L[j][k]) * L[j][k], 6)`` over k < j. If ``acc <= 0`` the pivot
+   is not positive: ``FLAGS.PIVOTb`` is set, the solve of this band stops,
+   and its twelve coefficients are zero.
+2. ``d_j = acc``. Its reciprocal square root is ``(R_j, e_j)``: ``e_j`` is the
+   integer (possibly negative) with ``2^14 <= d_j / 4^(e_j) < 2^16``,
+   ``m_j = d_j >> (2 e_j)`` for ``e_j >= 0`` and ``d_j << (-2 e_j)``
+   otherwise, and ``R_j`` is the largest integer with
+   ``R_j^2 * m_j <= 2^46`` (17 bits unsigned).
+3. For i = j + 1 to 11: ``num = (A[i][j] << 10)`` minus the lane sum of
+   ``rnd(conj(L[j][k]) * L[i][k], 6)`` over k < j, per part, and
+   ``L[i][j] = sat(rnd(num * R_j, 20 + e_j), 16)`` per part.
+
+Forward substitution. For i = 0 to 11: ``acc = (w_i << 8)`` minus the lane
+sum of ``rnd(conj(conj(L[i][k])) * z_k, 6)`` over k < i, and
+``z_i = sat(rnd(acc * R_i, 20 + e_i), 16)``.
+
+Back substitution. For i = 11 down to 0: ``acc = (z_i << 6)`` minus the lane
+sum of ``rnd(conj(L[k][i]) * c_k, 6)`` over k > i, and
+``c_i = sat(rnd(acc * R_i, 20 + e_i), 16)``.
+
+Output scaling. Coefficient j of the band, in signed Q8.24 per part, is
+``coef_j = sat(c_j << (t - s_j + 14), 32)``, where a negative shift count n
+means ``rnd(c_j, -n)``.
+
+The scales follow from ``Lq = 2^8 L``, ``zq = 2^6 z`` and ``cq = 2^10 c`` in
+units of the scaled system, so each division by the pivot is the same
+multiply by ``R_j`` and shift by ``20 + e_j``. The shift ``s_j`` equalizes the
+columns to within a factor of two, which keeps the small nonlinear columns
+from losing their precision in 16 bits. Lane sums in the solver stay below
+2^30 in magnitude.
+
+L (78 entries), w, z and c are kept in the working-matrix SRAM as
+``{I[31:0], Q[31:0]}`` words, sign-extended from 16 bits.
+
+Coefficient output
+~~~~~~~~~~~~~~~~~~
+
+The coefficient stream has 24 beats per update: band 0 coefficients 0 to 11,
+then band 1 coefficients 0 to 11, in column order. ``coef_data`` is
+``{coef_I[31:0], coef_Q[31:0]}`` and ``coef_last`` is 1 on the 24th beat.
+
+Separation
+~~~~~~~~~~
+
+Separation uses each band's linear-tap coefficients (columns 0 to 3) and
+cross-term coefficients (columns 8 to 11), each reduced to Q4.12 as
+``k_j = sat(rnd(coef_j, 12), 16)``. The self-term stays in the linear error.
+For n = 0 to 511:
+
+* ``e[n] = (v_b[n] << 12) - sum over d = 0..3 of k_d * x_b[n - d]``
+* ``imd[n] = sum over d = 0..3 of k_(8+d) * cross_b[n - d]``
+* ``errb_imd = sat(imd[n], 32)`` and ``errb_lin = sat(e[n] - imd[n], 32)``
+  per part
+
+The outputs are in units of 2^-12 of an input LSB. Band 0 is streamed first,
+then band 1, each with its own valid and ready. Separation holds the
+reference, product and band store SRAMs, so the next capture waits until both
+bands' 512 samples have been accepted.
+
+Schedule and throughput
+-----------------------
+
+The update time runs from capture cycle 0 to the cycle in which the last
+coefficient beat is accepted, and must be at most
+``160,000 / MAC_LANES + 6,000`` cycles. The planned split at four lanes:
+
+=========================================  ===========  ===========
+phase                                      cycles       at 4 lanes
+=========================================  ===========  ===========
+capture                                    2,048        2,048
+demux and products                         2,048 + 50   2,100
+alignment                                  ceil(16/L) x 497 x 2       3,976
+accumulation                               ceil(90/L) x 512 x 2       23,552
+pass overhead and accumulator updates      about 20 a pass            1,500
+solve, two bands                           at most 6,000              6,000
+sum                                                      39,176
+limit                                                    46,000
+=========================================  ===========  ===========
+
+Separation follows the coefficients and is outside the update time, but the
+next capture waits for it.
+
+Clocks and resets
+-----------------
+
+``clk`` runs the core at 1.1 GHz (909 ps). ``ring_clk`` runs the register
+ring at 100 MHz, asynchronous to ``clk``. In scan shift mode both run at
+100 MHz with ``scan_en`` at 1. Every flip-flop is reset synchronously, each
+reset pin enters a reset synchronizer in its own domain, and every clock gate
+is forced open while its domain is in reset. The crossings are toggle
+handshakes with held data, described with the reset rules in the interface
+specification.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, snapped to the site (0.054 um) and row
+(0.27 um) grid, sized so that the cells after scan replacement fill 52% of the
+area that the SRAMs with 3 um halos and the keep-out leave free:
+
+``die area = (14,941 + (synthesized area + 0.073 x flip-flops) / 0.52) / 0.94``
+
+The 0.94 is the keep-out's share (20% of the width by 30% of the height is 6%
+of the die), 14,941 um2 are the eight SRAMs with their halos, and 0.073 um2 is
+the growth of a flip-flop from DFFHQNx1 to SDFHx1. The seven tall SRAMs form
+one row along the south, ordered west to east by the data flow (capture 0,
+capture 1, band store, reference, product self, product cross, accumulator),
+and the working-matrix SRAM stands on the accumulator. The lanes, the solver,
+the product builder and the demux filters sit in the band north of the SRAM
+row, east of the keep-out. The outline is fixed at RTL freeze from the
+measured area.

@@ -1,0 +1,40 @@
+# Meadowlark-OBS sign-off, frozen database
+
+include = "signoff/obs_analyzer.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/obs_analyzer/results/1_2_yosys.v"
+odb = "build/obs_analyzer/results/6_final.odb"
+gds = "build/obs_analyzer/results/6_final.gds"
+
+# SRAM views come from the platform; the models are the project's own,
+# because the kit's 256x128 model ORs writes and its 128x64 model is empty
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the 16 chains stitched after floorplan; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-stage reset synchronizer of its own domain"
