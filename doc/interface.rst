@@ -138,7 +138,9 @@ The update phases in ``STATE`` are 0 idle, 1 capture, 2 demux, 3 alignment,
 4 accumulation, 5 solve, 6 coefficient output and 7 separation. "Core fresh"
 means that the core has been reset and has received no configuration since.
 
-``SAT0`` and ``SAT1`` are sticky until the sums are cleared. ``PIVOT``,
+A locked lag reads 0 while its band is unlocked, which is from a core reset
+or a clear until the band's next accumulation. ``SAT0`` and ``SAT1`` are
+sticky until the sums are cleared. ``PIVOT``,
 ``OBS_GAP`` and ``REF_SHORT`` describe the last update. ``EMPTY`` is set by a
 core reset and by a clear, and cleared when a band's accumulation has been
 stored.

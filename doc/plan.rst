@@ -30,6 +30,7 @@ operator            definition
 ``a >> n``          arithmetic shift right, rounding toward minus infinity
 ``rnd(a, n)``       ``(a + 2^(n-1)) >> n`` for n > 0, and ``a`` for n = 0
 ``sat(a, w)``       ``a`` clamped to the range of a w-bit signed integer
+``sym(a, w)``       ``a`` clamped to ``[-(2^(w-1) - 1), 2^(w-1) - 1]``
 ``conj(a)``         ``a`` with its Q part negated
 ``a * b``           exact complex product
 ==================  ==========================================================
@@ -88,10 +89,11 @@ Band demux
 Both bands are formed in parallel from one read of the capture SRAMs, one
 wideband sample a cycle.
 
-NCO. Each band has a 16-bit phase accumulator ``P_b`` that is cleared by the
-core reset and adds ``NCO_FREQb`` (the active value) on every clk cycle. The
-accumulator value in capture cycle 0 is latched as ``phase0_b`` and reported
-in ``PHASE0``. The phase of capture sample k is
+NCO. The phase of a sample follows from its time since the core reset, so
+captures taken at different times are mixed coherently. The capture's NCO
+time ``T0`` is defined at the ports (``doc/interface.rst``), the start phase
+is ``phase0_b = (NCO_FREQb * T0) mod 2^16`` with the active frequency word,
+and it is reported in ``PHASE0``. The phase of capture sample k is
 ``phi_b[k] = (phase0_b + k * NCO_FREQb) mod 2^16``. Its table index is
 ``i = phi_b[k] >> 8``, and the table gives
 
@@ -105,7 +107,7 @@ Mixer. The wideband sample is shifted down by the band's frequency:
 * ``z_i[k] = rnd(obs_i[k] * cos_tab[i] + obs_q[k] * sin_tab[i], 12)``
 * ``z_q[k] = rnd(obs_q[k] * cos_tab[i] - obs_i[k] * sin_tab[i], 12)``
 
-Both fit in 16 bits (at most 23,159 in magnitude), so no saturation is
+Both fit in 16 bits (at most 23,170 in magnitude), so no saturation is
 needed.
 
 Half-band stages. With ``z[k] = 0`` for k < 0, the first stage gives 1,024
@@ -117,7 +119,7 @@ samples and the second 512, for I and Q alike:
   ``y[m] = rnd(sum over j = 0..10 of h2[j] * u[2m - j], 9)``, m = 0 to 511,
   with ``u[m] = 0`` for m < 0
 
-The gains bound ``u`` to 26,055 and ``y`` to 31,143 in magnitude, so both fit
+The gains bound ``u`` to 26,066 and ``y`` to 28,861 in magnitude, so both fit
 in 16 bits. Sample ``y_b[m]`` is stored in the band store at row
 ``128 b + m / 4``, slot ``m mod 4``, in the reference layout.
 
@@ -162,9 +164,9 @@ MAC lanes
 The core has ``MAC_LANES`` lanes (package ``obs_pkg``, 3 to 6, set to 4). A
 lane takes two complex 16-bit operands ``a`` and ``b`` per cycle and forms
 ``p = conj(a) * b``. Each part of ``p`` (33 bits) is rounded to 27 bits,
-``p' = rnd(p, 6)``, and added into a 36-bit accumulator per part. A dot
-product starts from an initial value (zero except in the solver). With 512
-products of at most 2^26 in magnitude, the accumulator cannot overflow.
+``p' = rnd(p, 6)``, and added into a 36-bit accumulator per part. A rounded
+part is at most 2^25 in magnitude (both operands at -32,768), so 512 of them
+cannot overflow the accumulator.
 
 Alignment
 ~~~~~~~~~
@@ -190,9 +192,14 @@ Accumulation
 Per band the accumulation forms the 78 entries of the upper triangle of the
 Hermitian Gram matrix and the 12 entries of the cross vector:
 
-* ``G_b[j][k] = sum over n = 0..511 of rnd(conj(col_j[n]) * col_k[n], 6)``,
+* ``G_b[j][k] = sum over n = 3..496 of rnd(conj(col_j[n]) * col_k[n], 6)``,
   j <= k
-* ``r_b[j] = sum over n = 0..511 of rnd(conj(col_j[n]) * v_b[n], 6)``
+* ``r_b[j] = sum over n = 3..496 of rnd(conj(col_j[n]) * v_b[n], 6)``
+
+The sums leave out the samples whose taps reach before the capture (n < 3)
+and those whose observation could lie past its end for a lag of 15
+(n > 496), because such incomplete samples bias the fit. A pass still
+streams all 512 samples of the band, and the lanes add only in range.
 
 Entry e = 0 to 77 is ``G[j][k]`` in row-major order of the upper triangle
 ((0,0), (0,1), ..., (0,11), (1,1), ..., (11,11)), and e = 78 to 89 is
@@ -217,15 +224,19 @@ The solver runs once per band and update, on the accumulated sums, band 0
 first. Its values are 16-bit complex mantissas whose scale is set per column
 by a power of two, and its dot products run on lane 0.
 
+Every lane sum in the solver starts from zero, and the solver subtracts it
+from its own term, so each product is rounded exactly as in the
+accumulation. Negating an operand instead would round differently.
+
 Column scaling. For each column j, ``D_j`` is the I part of ``G[j][j]``, and
 ``s_j`` is the smallest integer s >= 0 with ``D_j < 2^(14 + 2s)``. The scaled
 matrix and the right-hand side are
 
-* ``A[j][k] = sat(rnd(G[j][k], s_j + s_k), 16)`` per part, for j <= k, and
+* ``A[j][k] = sym(rnd(G[j][k], s_j + s_k), 16)`` per part, for j <= k, and
   ``A[k][j] = conj(A[j][k])``
 * ``t`` is the smallest integer t >= 0 such that, for every j and both parts,
   ``r[j] >> (s_j + t)`` lies in ``[-2^14, 2^14)``
-* ``w_j = sat(rnd(r[j], s_j + t), 16)`` per part
+* ``w_j = sym(rnd(r[j], s_j + t), 16)`` per part
 
 Cholesky. With the loading ``LOAD`` (unsigned) and ``L`` held as 16-bit
 mantissas, for j = 0 to 11:
@@ -241,15 +252,18 @@ mantissas, for j = 0 to 11:
    ``R_j^2 * m_j <= 2^46`` (17 bits unsigned).
 3. For i = j + 1 to 11: ``num = (A[i][j] << 10)`` minus the lane sum of
    ``rnd(conj(L[j][k]) * L[i][k], 6)`` over k < j, per part, and
-   ``L[i][j] = sat(rnd(num * R_j, 20 + e_j), 16)`` per part.
+   ``L[i][j] = sym(rnd(num * R_j, 20 + e_j), 16)`` per part.
 
 Forward substitution. For i = 0 to 11: ``acc = (w_i << 8)`` minus the lane
 sum of ``rnd(conj(conj(L[i][k])) * z_k, 6)`` over k < i, and
-``z_i = sat(rnd(acc * R_i, 20 + e_i), 16)``.
+``z_i = sym(rnd(acc * R_i, 20 + e_i), 16)``.
 
 Back substitution. For i = 11 down to 0: ``acc = (z_i << 6)`` minus the lane
 sum of ``rnd(conj(L[k][i]) * c_k, 6)`` over k > i, and
-``c_i = sat(rnd(acc * R_i, 20 + e_i), 16)``.
+``c_i = sym(rnd(acc * R_i, 20 + e_i), 16)``.
+
+Every solver value is clamped symmetrically, so its conjugate or negation
+always fits in 16 bits.
 
 Output scaling. Coefficient j of the band, in signed Q8.24 per part, is
 ``coef_j = sat(c_j << (t - s_j + 14), 32)``, where a negative shift count n
@@ -257,9 +271,10 @@ means ``rnd(c_j, -n)``.
 
 The scales follow from ``Lq = 2^8 L``, ``zq = 2^6 z`` and ``cq = 2^10 c`` in
 units of the scaled system, so each division by the pivot is the same
-multiply by ``R_j`` and shift by ``20 + e_j``. The shift ``s_j`` equalizes the
-columns to within a factor of two, which keeps the small nonlinear columns
-from losing their precision in 16 bits. Lane sums in the solver stay below
+multiply by ``R_j`` and shift by ``20 + e_j``. The shift ``s_j`` equalizes every
+column whose diagonal sum reaches 2^12 to within a factor of two, which keeps
+the small nonlinear columns from losing their precision in 16 bits. Weaker
+columns are left unscaled, and the loading then dominates them. Lane sums in the solver stay below
 2^30 in magnitude.
 
 L (78 entries), w, z and c are kept in the working-matrix SRAM as
