@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work started,
 by working concrete cases through it. Each row gives the failing case, its
 severity, the fix that is now in the specification, and the test or run that
 covers it. Bench runs are named by their ``+test`` argument
-(``tb/obs_analyzer_tb.sv``), model checks by their name in
+(``tb/obs_analyzer_tb.sv``), model checks by their group in
 ``tests/model/run_model_tests.py``.
 
 First review
@@ -28,7 +28,7 @@ First review
      - Each product part is rounded to 27 bits before the 36-bit add. The
        64-bit sums saturate and set ``SATb``.
      - ``fullscale`` (bench, every output against the model);
-       ``saturation`` (model). The flag itself needs over 2^28 full-scale
+       ``test_sums`` (model). The flag itself needs over 2^28 full-scale
        captures, so no bench run reaches it.
    * - R2
      - At power-up the first update adds onto undefined accumulator
@@ -67,20 +67,20 @@ First review
      - The linear error is the observation less the fitted linear taps, and
        the intermodulation estimate is the fitted cross terms. Both bands'
        coefficients are kept.
-     - ``linear_path`` (model), ``model`` (bench)
+     - ``test_linear`` (model), ``model`` (bench)
    * - R7
      - Captures at different reference phases, and an NCO restarted at a
        fixed phase, summed incoherently.
      - serious
      - A capture starts on a ``ref0_valid`` cycle and the NCO phase is taken
        from the time since reset.
-     - ``coherent_captures`` (model), ``model`` (bench)
+     - ``test_coherent`` (model), ``model`` (bench)
    * - R8
      - A tap window on one side of the correlation peak lost about 15 dB in
        half the cases.
      - serious
      - ``y[n + lag - 1]`` is paired with taps n to n - 3.
-     - ``fractional_delay`` (model), ``model`` (bench)
+     - ``test_delays`` (model), ``model`` (bench)
    * - R9
      - The lane cluster could not face four SRAMs and the channels were about
        7.6 um wide.
@@ -111,7 +111,7 @@ First review
      - minor
      - 16-bit mantissas with power-of-two column scaling, so every solver
        product is one lane product.
-     - ``workload`` (update time), ``pivot`` (bench), ``ill_conditioned``
+     - ``workload`` (update time), ``pivot`` (bench), ``test_solver``
        (model)
    * - R14
      - Hold buffers on SRAM inputs and shift paths were missing from the
@@ -156,7 +156,7 @@ Second review
      - serious
      - The lag is locked on the first accumulation after the sums are
        emptied and kept until they are cleared.
-     - ``lag_lock`` (model), ``clear`` case in ``commits`` (bench)
+     - ``test_lag_lock`` (model), ``clear`` case in ``commits`` (bench)
    * - S2
      - A ring reset while a commit was held in the core reloaded the old
        active set, and a later partial write and commit reverted the held

@@ -196,9 +196,9 @@ Hermitian Gram matrix and the 12 entries of the cross vector:
   j <= k
 * ``r_b[j] = sum over n = 3..496 of rnd(conj(col_j[n]) * v_b[n], 6)``
 
-The sums leave out the samples whose taps reach before the capture (n < 3)
-and those whose observation could lie past its end for a lag of 15
-(n > 496), because such incomplete samples bias the fit. A pass still
+The sums leave out the samples whose taps reach before the capture (n < 3),
+because such incomplete samples bias the fit, and end with the alignment
+window (n = 496), which keeps every observation inside the capture. A pass still
 streams all 512 samples of the band, and the lanes add only in range.
 
 Entry e = 0 to 77 is ``G[j][k]`` in row-major order of the upper triangle
