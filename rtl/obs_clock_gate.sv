@@ -1,0 +1,25 @@
+// Integrated clock gate
+
+module obs_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  input  logic force_open,
+  output logic gclk
+);
+
+  logic cell_enable;
+
+  // open the gate during the domain's reset
+  // Gated flip-flops must see their synchronous reset, so force_open is tied
+  // to the internal reset of the clock's domain.
+  assign cell_enable = enable | force_open;
+
+  ICGx2_ASAP7_75t_L u_cell (
+    .CLK(clk),
+    .ENA(cell_enable),
+    .SE(test_enable),
+    .GCLK(gclk)
+  );
+
+endmodule
