@@ -1,0 +1,159 @@
+// Solver numerator multiplier
+
+module obs_solver_multiply (
+  input  logic               clk,
+  input  logic               rst,
+
+  input  logic               start,
+  input  logic [31:0]        value_i,
+  input  logic [31:0]        value_q,
+  input  logic [16:0]        recip,
+  output logic               product_valid,
+  output logic               product_part,
+  output logic signed [49:0] product
+);
+
+  // The product is -(value * recip), because the solver passes lane sums that
+  // are the negated numerators. The operands are read during the four cycles
+  // from start. The solver holds them and starts at most every fourth cycle.
+  // The I product is valid four cycles after start and the Q product two
+  // cycles later.
+
+  // Step through I low, I high, Q low, Q high
+  logic [1:0] step;
+  logic       busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step <= '0;
+      busy <= 1'b0;
+    end else begin
+      if (start) begin
+        busy <= 1'b1;
+        step <= 2'd1;
+      end else if (busy) begin
+        step <= step + 2'd1;
+        if (step == 2'd3) begin
+          busy <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Multiply by one 9-bit digit of recip, kept as a carry-save pair
+  // The value is negated as its complement, with the digit itself as a
+  // tenth row. The ten rows reduce to two in five levels of 3:2 compressors,
+  // and the pair is added in the next stage, so neither stage holds a whole
+  // multiply.
+  localparam int WIDTH = 42;
+
+  function automatic logic [2*WIDTH-1:0] compress(
+    input logic [WIDTH-1:0] x,
+    input logic [WIDTH-1:0] y,
+    input logic [WIDTH-1:0] z
+  );
+    logic [WIDTH-1:0] sum;
+    logic [WIDTH-1:0] carry;
+
+    sum = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, sum};
+  endfunction
+
+  logic [1:0]       select_step;
+  logic [WIDTH-1:0] factor;
+  logic [8:0]       digit;
+  logic [WIDTH-1:0] rows [10];
+  logic [WIDTH-1:0] pair [2];
+
+  assign select_step = busy ? step : 2'd0;
+  assign factor = ~(select_step[1] ? WIDTH'($signed(value_q)) : WIDTH'($signed(value_i)));
+  assign digit = select_step[0] ? {1'b0, recip[16:9]} : recip[8:0];
+
+  always_comb begin
+    logic [WIDTH-1:0] level1 [7];
+    logic [WIDTH-1:0] level2 [5];
+    logic [WIDTH-1:0] level3 [4];
+    logic [WIDTH-1:0] level4 [3];
+
+    for (int index = 0; index < 9; index++) begin
+      rows[index] = digit[index] ? factor << index : '0;
+    end
+    rows[9] = WIDTH'(digit);
+    for (int group = 0; group < 3; group++) begin
+      {level1[2 * group + 1], level1[2 * group]} = compress(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+    end
+    level1[6] = rows[9];
+    {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
+    {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5]);
+    level2[4] = level1[6];
+    {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    level3[3] = level2[4];
+    {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+    {pair[1], pair[0]} = compress(level4[0], level4[1], level4[2]);
+  end
+
+  logic [WIDTH-1:0] pair_sum;
+  logic [WIDTH-1:0] pair_carry;
+  logic             pair_valid;
+  logic             pair_high;
+  logic             pair_part;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_sum <= '0;
+      pair_carry <= '0;
+      pair_valid <= 1'b0;
+      pair_high <= 1'b0;
+      pair_part <= 1'b0;
+    end else begin
+      pair_valid <= start | busy;
+      pair_high <= select_step[0];
+      pair_part <= select_step[1];
+      pair_sum <= pair[0];
+      pair_carry <= pair[1];
+    end
+  end
+
+  // Add the pair
+  logic signed [WIDTH-1:0] partial;
+  logic                    partial_valid;
+  logic                    partial_high;
+  logic                    partial_part;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      partial <= '0;
+      partial_valid <= 1'b0;
+      partial_high <= 1'b0;
+      partial_part <= 1'b0;
+    end else begin
+      partial_valid <= pair_valid;
+      partial_high <= pair_high;
+      partial_part <= pair_part;
+      partial <= pair_sum + pair_carry;
+    end
+  end
+
+  // Add the digit products
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product <= '0;
+      product_valid <= 1'b0;
+      product_part <= 1'b0;
+    end else begin
+      product_valid <= partial_valid & partial_high;
+      product_part <= partial_part;
+      if (partial_valid) begin
+        if (partial_high) begin
+          product <= product + (50'(partial) <<< 9);
+        end else begin
+          product <= 50'(partial);
+        end
+      end
+    end
+  end
+
+endmodule
