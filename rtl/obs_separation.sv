@@ -1,0 +1,487 @@
+// Error separation
+
+module obs_separation
+  import obs_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+
+  input  logic          start,
+  output logic          done,
+  input  logic [1535:0] coef,
+  input  logic [3:0]    locked_lag0,
+  input  logic [3:0]    locked_lag1,
+
+  output logic          reference_ce,
+  output logic          reference_we,
+  output logic [7:0]    reference_addr,
+  output logic [127:0]  reference_wdata,
+  input  logic [127:0]  reference_rdata,
+
+  output logic          product_cross_ce,
+  output logic          product_cross_we,
+  output logic [7:0]    product_cross_addr,
+  output logic [127:0]  product_cross_wdata,
+  input  logic [127:0]  product_cross_rdata,
+
+  output logic          band_store_ce,
+  output logic          band_store_we,
+  output logic [7:0]    band_store_addr,
+  output logic [127:0]  band_store_wdata,
+  input  logic [127:0]  band_store_rdata,
+
+  output logic          err0_valid,
+  input  logic          err0_ready,
+  output logic [31:0]   err0_lin_i,
+  output logic [31:0]   err0_lin_q,
+  output logic [31:0]   err0_imd_i,
+  output logic [31:0]   err0_imd_q,
+
+  output logic          err1_valid,
+  input  logic          err1_ready,
+  output logic [31:0]   err1_lin_i,
+  output logic [31:0]   err1_lin_q,
+  output logic [31:0]   err1_imd_i,
+  output logic [31:0]   err1_imd_q
+);
+
+  localparam int LIN_BITS = 36;
+  localparam int IMD_BITS = 35;
+  localparam int CROSS_COLUMN = 8;
+
+  typedef enum logic [1:0] {
+    IDLE,
+    PRIME,
+    RUN,
+    DRAIN
+  } state_t;
+
+  state_t      state;
+  logic        band;
+  logic [1:0]  prime_count;
+  logic [11:0] step;
+  logic [6:0]  row;
+  logic [1:0]  slot;
+  logic [1:0]  tap;
+  logic        cross_step;
+  logic        advance;
+
+  // Each sample takes eight steps, a linear and a cross product per tap.
+  assign row = step[11:5];
+  assign slot = step[4:3];
+  assign tap = step[2:1];
+  assign cross_step = step[0];
+
+  // Lag of the running band
+  // The locked lags and coef are read live. Both are held from start to done,
+  // because a clear or a new solve only lands after the update has ended.
+  logic [3:0] lag;
+
+  assign lag = band ? locked_lag1 : locked_lag0;
+
+  // Sequence
+  logic last_step;
+
+  assign last_step = &step;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+      band <= 1'b0;
+      prime_count <= 2'd0;
+      step <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= PRIME;
+            band <= 1'b0;
+            prime_count <= 2'd0;
+            step <= '0;
+          end
+        end
+        PRIME: begin
+          prime_count <= prime_count + 2'd1;
+          if (prime_count == 2'd2) begin
+            state <= RUN;
+          end
+        end
+        RUN: begin
+          if (advance) begin
+            step <= step + 12'd1;
+            if (last_step & ~band) begin
+              state <= PRIME;
+              band <= 1'b1;
+              prime_count <= 2'd0;
+            end else if (last_step) begin
+              state <= DRAIN;
+            end
+          end
+        end
+        DRAIN: begin
+          if (done) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Reference and product rows
+  // The next row is fetched when the first step of slot 3 enters the operand
+  // registers. It lands in the bank that holds the previous row, which no
+  // operand select reads again in slot 3, and it is in place before slot 0
+  // of the next row under any stall.
+  logic       prime_fetch;
+  logic       row_fetch;
+  logic       fetch_reference;
+  logic [6:0] reference_row;
+
+  assign prime_fetch = (state == PRIME) & (prime_count == 2'd0);
+  assign row_fetch = (state == RUN) & advance & (step[4:0] == 5'b11000) & (row != 7'd127);
+  assign fetch_reference = prime_fetch | row_fetch;
+  assign reference_row = prime_fetch ? 7'd0 : row + 7'd1;
+
+  // Observation
+  // The band store is read once a sample, one sample ahead: for sample 0 while
+  // priming and for sample n + 1 when the first step of sample n enters the
+  // operand registers, which also takes the waiting observation of sample n.
+  logic        observation_fetch;
+  logic [10:0] observation_index;
+  logic        observation_read;
+
+  assign observation_fetch = prime_fetch | ((state == RUN) & advance & (step[2:0] == 3'd0) & (step[11:3] != '1));
+  assign observation_index = prime_fetch ? {7'd0, lag} - 11'd1 : {2'd0, row, slot} + {7'd0, lag};
+  assign observation_read = observation_fetch & ~observation_index[10] & ~observation_index[9];
+
+  // register the SRAM requests
+  logic       fetch_bank;
+  logic       fetch_observation;
+  logic [1:0] fetch_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reference_ce <= 1'b0;
+      reference_addr <= '0;
+      fetch_bank <= 1'b0;
+      fetch_observation <= 1'b0;
+      band_store_ce <= 1'b0;
+      band_store_addr <= '0;
+      fetch_slot <= '0;
+    end else begin
+      reference_ce <= fetch_reference;
+      reference_addr <= fetch_reference ? {band, reference_row} : 8'd0;
+      fetch_bank <= reference_row[0];
+      fetch_observation <= observation_fetch;
+      band_store_ce <= observation_read;
+      band_store_addr <= observation_read ? {band, observation_index[8:2]} : 8'd0;
+      fetch_slot <= observation_index[1:0];
+    end
+  end
+
+  assign reference_we = 1'b0;
+  assign reference_wdata = '0;
+  assign product_cross_ce = reference_ce;
+  assign product_cross_we = 1'b0;
+  assign product_cross_addr = reference_addr;
+  assign product_cross_wdata = '0;
+  assign band_store_we = 1'b0;
+  assign band_store_wdata = '0;
+
+  // Row banks
+  // Row r of a band sits in bank r mod 2, so the other bank holds row r - 1.
+  logic         capture_reference;
+  logic         capture_bank;
+  logic [127:0] reference_bank [2];
+  logic [127:0] cross_bank [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_reference <= 1'b0;
+      capture_bank <= 1'b0;
+    end else begin
+      capture_reference <= reference_ce;
+      capture_bank <= fetch_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reference_bank[0] <= '0;
+      reference_bank[1] <= '0;
+      cross_bank[0] <= '0;
+      cross_bank[1] <= '0;
+    end else if (capture_reference) begin
+      reference_bank[capture_bank] <= reference_rdata;
+      cross_bank[capture_bank] <= product_cross_rdata;
+    end
+  end
+
+  // hold the next observation, zero outside the band
+  logic        capture_observation;
+  logic        capture_read;
+  logic [1:0]  capture_slot;
+  logic [31:0] next_observation;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_observation <= 1'b0;
+      capture_read <= 1'b0;
+      capture_slot <= '0;
+    end else begin
+      capture_observation <= fetch_observation;
+      capture_read <= band_store_ce;
+      capture_slot <= fetch_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_observation <= '0;
+    end else if (capture_observation) begin
+      next_observation <= capture_read ? band_store_rdata[32*capture_slot +: 32] : 32'd0;
+    end
+  end
+
+  // Operand select
+  // Tap d of sample 4r + s is slot s - d of row r, or slot s - d + 4 of
+  // row r - 1. Row -1 is zero.
+  logic [2:0]   tap_window;
+  logic         tap_bank;
+  logic         tap_zero;
+  logic [127:0] tap_row;
+  logic [31:0]  sample_word;
+
+  assign tap_window = {1'b1, slot} - {1'b0, tap};
+  assign tap_bank = tap_window[2] ? row[0] : ~row[0];
+  assign tap_zero = ~tap_window[2] & (row == 7'd0);
+  assign tap_row = cross_step ? cross_bank[tap_bank] : reference_bank[tap_bank];
+  assign sample_word = tap_zero ? 32'd0 : tap_row[32*tap_window[1:0] +: 32];
+
+  // Coefficient select
+  // The raw word for the step in the sequencer is picked one cycle ahead, so
+  // the operand stage only rounds it. Bits 10 to 0 never reach Q4.12.
+  logic [1:0][COLUMNS-1:0][63:0] coef_words;
+  logic [2:0]                    coef_step;
+  logic [3:0]                    coef_column;
+  logic [63:0]                   coef_word;
+  logic [20:0]                   coef_raw_i;
+  logic [20:0]                   coef_raw_q;
+
+  assign coef_words = coef;
+  assign coef_step = (state == RUN) ? step[2:0] + 3'd1 : 3'd0;
+  assign coef_column = (coef_step[0] ? 4'(CROSS_COLUMN) : 4'd0) + {2'd0, coef_step[2:1]};
+  assign coef_word = coef_words[band][coef_column];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coef_raw_i <= '0;
+      coef_raw_q <= '0;
+    end else if ((state != RUN) | advance) begin
+      coef_raw_i <= coef_word[63:43];
+      coef_raw_q <= coef_word[31:11];
+    end
+  end
+
+  // reduce a coefficient to Q4.12 from its bits 31 to 11
+  function automatic logic [15:0] reduce_coef(input logic [20:0] raw);
+    logic signed [20:0] rounded;
+    rounded = $signed({raw[20], raw[20:1]}) + $signed({20'd0, raw[0]});
+    if (rounded > 21'sd32767) begin
+      return 16'h7fff;
+    end
+    if (rounded < -21'sd32768) begin
+      return 16'h8000;
+    end
+    return rounded[15:0];
+  endfunction
+
+  // Operand registers
+  // The observation is taken on the first step of a sample only. It is still
+  // in place when that step reaches the accumulator three advances later,
+  // because the eight steps of a sample always enter back to back.
+  logic        op_valid;
+  logic        op_first;
+  logic        op_last;
+  logic        op_cross;
+  logic        op_band;
+  logic [31:0] op_sample;
+  logic [31:0] op_coef;
+  logic [31:0] op_observation;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_valid <= 1'b0;
+      op_first <= 1'b0;
+      op_last <= 1'b0;
+      op_cross <= 1'b0;
+      op_band <= 1'b0;
+      op_sample <= '0;
+      op_coef <= '0;
+      op_observation <= '0;
+    end else if (advance) begin
+      op_valid <= state == RUN;
+      op_first <= step[2:0] == 3'd0;
+      op_last <= step[2:0] == 3'd7;
+      op_cross <= cross_step;
+      op_band <= band;
+      op_sample <= sample_word;
+      op_coef <= {reduce_coef(coef_raw_i), reduce_coef(coef_raw_q)};
+      if (step[2:0] == 3'd0) begin
+        op_observation <= next_observation;
+      end
+    end
+  end
+
+  // Product, two stages
+  logic               partial_valid;
+  logic               partial_first;
+  logic               partial_last;
+  logic               partial_cross;
+  logic               partial_band;
+  logic               product_valid;
+  logic               product_first;
+  logic               product_last;
+  logic               product_cross;
+  logic               product_band;
+  logic signed [32:0] product_i;
+  logic signed [32:0] product_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      partial_valid <= 1'b0;
+      partial_first <= 1'b0;
+      partial_last <= 1'b0;
+      partial_cross <= 1'b0;
+      partial_band <= 1'b0;
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      product_last <= 1'b0;
+      product_cross <= 1'b0;
+      product_band <= 1'b0;
+    end else if (advance) begin
+      partial_valid <= op_valid;
+      partial_first <= op_first;
+      partial_last <= op_last;
+      partial_cross <= op_cross;
+      partial_band <= op_band;
+      product_valid <= partial_valid;
+      product_first <= partial_first;
+      product_last <= partial_last;
+      product_cross <= partial_cross;
+      product_band <= partial_band;
+    end
+  end
+
+  obs_separation_product u_product (
+    .clk(clk),
+    .rst(rst),
+    .enable(advance),
+    .coef_i(op_coef[31:16]),
+    .coef_q(op_coef[15:0]),
+    .sample_i(op_sample[31:16]),
+    .sample_q(op_sample[15:0]),
+    .product_i(product_i),
+    .product_q(product_q)
+  );
+
+  // Accumulate
+  // The linear sum starts from v << 12 and takes off every product, linear
+  // and cross, so it ends as e - imd without a separate subtract stage.
+  logic                       acc_valid;
+  logic                       acc_band;
+  logic signed [LIN_BITS-1:0] lin_i;
+  logic signed [LIN_BITS-1:0] lin_q;
+  logic signed [IMD_BITS-1:0] imd_i;
+  logic signed [IMD_BITS-1:0] imd_q;
+  logic signed [LIN_BITS-1:0] lin_i_base;
+  logic signed [LIN_BITS-1:0] lin_q_base;
+  logic signed [IMD_BITS-1:0] imd_i_base;
+  logic signed [IMD_BITS-1:0] imd_q_base;
+  logic signed [IMD_BITS-1:0] imd_i_term;
+  logic signed [IMD_BITS-1:0] imd_q_term;
+
+  assign lin_i_base = product_first ? LIN_BITS'($signed({op_observation[31:16], 12'd0})) : lin_i;
+  assign lin_q_base = product_first ? LIN_BITS'($signed({op_observation[15:0], 12'd0})) : lin_q;
+  assign imd_i_base = product_first ? '0 : imd_i;
+  assign imd_q_base = product_first ? '0 : imd_q;
+  assign imd_i_term = product_cross ? IMD_BITS'(product_i) : '0;
+  assign imd_q_term = product_cross ? IMD_BITS'(product_q) : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      acc_valid <= 1'b0;
+      acc_band <= 1'b0;
+      lin_i <= '0;
+      lin_q <= '0;
+      imd_i <= '0;
+      imd_q <= '0;
+    end else if (advance) begin
+      acc_valid <= product_valid & product_last;
+      acc_band <= product_band;
+      if (product_valid) begin
+        lin_i <= lin_i_base - LIN_BITS'(product_i);
+        lin_q <= lin_q_base - LIN_BITS'(product_q);
+        imd_i <= imd_i_base + imd_i_term;
+        imd_q <= imd_q_base + imd_q_term;
+      end
+    end
+  end
+
+  // Saturate to 32 bits
+  function automatic logic [31:0] saturate(input logic signed [LIN_BITS-1:0] value);
+    if ((&value[LIN_BITS-1:31]) | ~(|value[LIN_BITS-1:31])) begin
+      return value[31:0];
+    end
+    return value[LIN_BITS-1] ? 32'h80000000 : 32'h7fffffff;
+  endfunction
+
+  logic [127:0] result;
+
+  assign result = {saturate(lin_i), saturate(lin_q), saturate(LIN_BITS'(imd_i)), saturate(LIN_BITS'(imd_q))};
+
+  // Output streams
+  logic push0;
+  logic push1;
+  logic ready0;
+  logic ready1;
+
+  assign push0 = acc_valid & ~acc_band;
+  assign push1 = acc_valid & acc_band;
+
+  // stall everything while the finished sample cannot enter its stream
+  assign advance = ~acc_valid | (acc_band ? ready1 : ready0);
+
+  obs_skid #(
+    .WIDTH(128)
+  ) u_err0_skid (
+    .clk(clk),
+    .rst(rst),
+    .in_valid(push0),
+    .in_ready(ready0),
+    .in_data(result),
+    .out_valid(err0_valid),
+    .out_ready(err0_ready),
+    .out_data({err0_lin_i, err0_lin_q, err0_imd_i, err0_imd_q})
+  );
+
+  obs_skid #(
+    .WIDTH(128)
+  ) u_err1_skid (
+    .clk(clk),
+    .rst(rst),
+    .in_valid(push1),
+    .in_ready(ready1),
+    .in_data(result),
+    .out_valid(err1_valid),
+    .out_ready(err1_ready),
+    .out_data({err1_lin_i, err1_lin_q, err1_imd_i, err1_imd_q})
+  );
+
+  // finish once band 1's last sample has left its skid buffer
+  assign done = (state == DRAIN) & ~op_valid & ~partial_valid & ~product_valid & ~acc_valid & ~err1_valid;
+
+endmodule
