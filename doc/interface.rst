@@ -42,7 +42,10 @@ port                         dir    clock      function
 ===========================  =====  =========  ====================================================
 
 A stream beat is transferred in a cycle in which its valid and ready are both
-high. The outputs keep their values while valid is high and ready is low. The
+high. The outputs keep their values while valid is high and ready is low.
+The two error streams are independent apart from their order: band 1's
+first sample is computed after band 0's last, but ``err1_valid`` can rise
+while the last band 0 samples still wait in the ``err0`` output buffer. The
 ready inputs go straight into a skid buffer at the edge, so no port path
 crosses the block.
 
@@ -115,7 +118,7 @@ address  name             access  reset       fields
 0x004    LOAD             RW      0x00000010  15:0 diagonal loading of the solver, unsigned
 0x008    COMMIT           WO      0           bit 0 COMMIT sends CTRL, NCO_FREQ0, NCO_FREQ1 and LOAD;
                                               bit 1 CLEAR empties the sums of both bands
-0x009    RING_STATUS      RO      0           bit 0 a commit or clear is waiting or in transfer;
+0x009    RING_STATUS      RO      0x00000002  bit 0 a commit or clear is waiting or in transfer;
                                               bit 1 a reload from the core is outstanding
 0x010    STATE            RO      0           2:0 update phase; 3 commit held in the core;
                                               4 clear held in the core; 5 core fresh
@@ -140,8 +143,9 @@ means that the core has been reset and has received no configuration since.
 
 A locked lag reads 0 while its band is unlocked, which is from a core reset
 or a clear until the band's next accumulation. ``SAT0`` and ``SAT1`` are
-sticky until the sums are cleared. ``PIVOT``,
-``OBS_GAP`` and ``REF_SHORT`` describe the last update. ``EMPTY`` is set by a
+sticky until the sums are cleared. ``PIVOT`` describes the last solve.
+``OBS_GAP`` and ``REF_SHORT`` are cleared when a capture starts and describe
+the running or last capture. ``EMPTY`` is set by a
 core reset and by a clear, and cleared when a band's accumulation has been
 stored.
 
@@ -160,7 +164,9 @@ is in progress, which is at once when the core is idle and otherwise when the
 running update ends, before the next capture starts. At that moment the
 active configuration is replaced, a clear empties the sums of both bands, and
 ``COMMIT_AT`` or ``CLEAR_AT`` is set to ``UPDATE_COUNT + 1``, the number of
-the first update that uses it.
+the first update that uses it. The set that the ring sends when the core
+leaves reset counts as a commit, so ``COMMIT_AT`` reads 1 after a core
+reset.
 
 The outcome where requests meet:
 
@@ -203,7 +209,10 @@ domain's view of the reset through its own synchronizer.
 
 While the core is in reset no output stream is valid, no observation or
 reference sample is stored, and the core accepts no transfer from the ring.
-A core reset clears every pipeline and sets both bands' sums empty. The core
+A core reset clears every pipeline and sets both bands' sums empty. A clear
+that is in transfer or held when the core is reset is dropped, because the
+reset empties the sums anyway, and a clear still waiting on the ring side is
+sent afterwards. The core
 then starts with the reset configuration (``ENABLE`` 0) and is fresh. When the
 ring sees the core leave reset it sends its committed set, so the core
 receives the configuration before its first capture. A commit made during a
@@ -216,7 +225,9 @@ commit is held and the active set otherwise. A field written over the ring
 after the ring reset is not overwritten by the reload. If the core is fresh,
 because it was reset too, the reload is cancelled and the ring is the source
 of the configuration. A commit or clear written while the reload is
-outstanding waits until it finishes. A later partial write and commit
+outstanding waits until it finishes, and then sends the registers as they
+stand. ``RING_STATUS`` bit 1 is set from the ring reset until the first
+status arrives. A later partial write and commit
 therefore never reverts a field that software did not touch.
 
 Each side of each handshake is cleared while the other domain is in reset, so

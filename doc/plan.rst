@@ -131,8 +131,10 @@ For each band b and index m = 0 to 511, with ``x = x_b[m]`` and
 
 * ``q_s = min((x_i^2 + x_q^2 + 2^14) >> 15, 65535)`` (unsigned)
 * ``q_c = min((o_i^2 + o_q^2 + 2^14) >> 15, 65535)`` (unsigned)
-* ``self_b[m] = sat(rnd(x * q_s, 16), 16)`` per part
-* ``cross_b[m] = sat(rnd(x * q_c, 16), 16)`` per part
+* ``self_b[m] = rnd(x * q_s, 16)`` per part
+* ``cross_b[m] = rnd(x * q_c, 16)`` per part
+
+Both fit in 16 bits because ``q`` is at most 65,535.
 
 ``self_b`` approximates ``x_b |x_b|^2 / 2^31`` and ``cross_b`` approximates
 ``x_b |x_o|^2 / 2^31``. They are stored in the product self and product cross
@@ -326,16 +328,24 @@ limit                                                    46,000
 =========================================  ===========  ===========
 
 Separation follows the coefficients and is outside the update time, but the
-next capture waits for it.
+next capture waits for it. It takes 8 cycles a sample on one complex
+multiplier, about 8,200 cycles for both bands with every ready high, so an
+update starts about every 44,000 cycles at four lanes. A capture whose band
+received too few references writes its missing reference rows as zeros
+after the 2,048 cycles, which takes up to 256 cycles more.
 
 Clocks and resets
 -----------------
 
 ``clk`` runs the core at 1.1 GHz (909 ps). ``ring_clk`` runs the register
 ring at 100 MHz, asynchronous to ``clk``. In scan shift mode both run at
-100 MHz with ``scan_en`` at 1. Every flip-flop is reset synchronously, each
-reset pin enters a reset synchronizer in its own domain, and every clock gate
-is forced open while its domain is in reset. The crossings are toggle
+100 MHz with ``scan_en`` at 1. Every control flip-flop is reset
+synchronously, each reset pin enters a reset synchronizer in its own domain,
+and every clock gate is forced open while its domain is in reset. Data
+registers that are always loaded before they are read have no reset: the
+input registers at the pins and the held data of the crossings. The held
+data must not change while the other domain samples it, so a reset of its
+own domain must not clear it either. The crossings are toggle
 handshakes with held data, described with the reset rules in the interface
 specification.
 
