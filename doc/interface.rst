@@ -134,7 +134,7 @@ address  name             access  reset       fields
 0x018    ACTIVE_FREQ1     RO      0           the core's active NCO_FREQ1
 0x019    ACTIVE_LOAD      RO      0           the core's active LOAD
 0x01A    UPDATE_CYCLES    RO      0           cycles of the last update
-0x01B    PHASE0           RO      0           15:0 band 0 phase at the last capture start; 31:16 band 1
+0x01B    PHASE0           RO      0           15:0 band 0 start phase of the last capture; 31:16 band 1
 =======  ===============  ======  ==========  =========================================================
 
 The update phases in ``STATE`` are 0 idle, 1 capture, 2 demux, 3 alignment,
@@ -142,7 +142,9 @@ The update phases in ``STATE`` are 0 idle, 1 capture, 2 demux, 3 alignment,
 means that the core has been reset and has received no configuration since.
 
 A locked lag reads 0 while its band is unlocked, which is from a core reset
-or a clear until the band's next accumulation. ``SAT0`` and ``SAT1`` are
+or a clear until the band's next accumulation. ``PHASE0`` is
+computed when the demux starts, so it changes within 20 cycles after the
+capture ends. ``SAT0`` and ``SAT1`` are
 sticky until the sums are cleared. ``PIVOT`` describes the last solve.
 ``OBS_GAP`` and ``REF_SHORT`` are cleared when a capture starts and describe
 the running or last capture. ``EMPTY`` is set by a

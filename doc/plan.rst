@@ -93,7 +93,7 @@ NCO. The phase of a sample follows from its time since the core reset, so
 captures taken at different times are mixed coherently. The capture's NCO
 time ``T0`` is defined at the ports (``doc/interface.rst``), the start phase
 is ``phase0_b = (NCO_FREQb * T0) mod 2^16`` with the active frequency word,
-and it is reported in ``PHASE0``. The phase of capture sample k is
+computed when the demux starts and reported in ``PHASE0``. The phase of capture sample k is
 ``phi_b[k] = (phase0_b + k * NCO_FREQb) mod 2^16``. Its table index is
 ``i = phi_b[k] >> 8``, and the table gives
 
