@@ -264,17 +264,17 @@ module obs_separation
   // Coefficient select
   // The raw word for the step in the sequencer is picked one cycle ahead, so
   // the operand stage only rounds it. Bits 10 to 0 never reach Q4.12.
-  logic [1:0][COLUMNS-1:0][63:0] coef_words;
   logic [2:0]                    coef_step;
   logic [3:0]                    coef_column;
+  logic [4:0]                    coef_index;
   logic [63:0]                   coef_word;
   logic [20:0]                   coef_raw_i;
   logic [20:0]                   coef_raw_q;
 
-  assign coef_words = coef;
   assign coef_step = (state == RUN) ? step[2:0] + 3'd1 : 3'd0;
   assign coef_column = (coef_step[0] ? 4'(CROSS_COLUMN) : 4'd0) + {2'd0, coef_step[2:1]};
-  assign coef_word = coef_words[band][coef_column];
+  assign coef_index = (band ? 5'(COLUMNS) : 5'd0) + {1'b0, coef_column};
+  assign coef_word = coef[{coef_index, 6'd0} +: 64];
 
   always_ff @(posedge clk) begin
     if (rst) begin

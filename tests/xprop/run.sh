@@ -50,9 +50,7 @@ fi
 
 rtl_files=$(python3 -c 'import json, sys; print(" ".join(f.split("/")[-1] for f in json.load(open(sys.argv[1]))["files"]))' "$root/design.json")
 
-# Copy the RTL and rewrite the one select that Icarus cannot elaborate, a
-# variable index into an inner dimension of a packed array, as the equivalent
-# part-select of the flat bus.
+# Copy the RTL that the design lists
 prepare_rtl() {
   local source=$1
   local target=$2
@@ -61,12 +59,6 @@ prepare_rtl() {
   for file in $rtl_files; do
     cp "$source/$file" "$target/$file" || return 1
   done
-  sed -i 's/assign coef_word = coef_words\[band\]\[coef_column\];/assign coef_word = coef[64*(COLUMNS*band + coef_column) +: 64];/' \
-    "$target/obs_separation.sv"
-  if grep -q 'coef_words\[band\]' "$target/obs_separation.sv"; then
-    echo "the Icarus rewrite of obs_separation.sv no longer matches"
-    return 1
-  fi
 }
 
 # build one copy of the RTL with the testbench
