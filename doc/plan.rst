@@ -163,7 +163,7 @@ twelve columns (the basis bus). The band store is read at row
 MAC lanes
 ~~~~~~~~~
 
-The core has ``MAC_LANES`` lanes (package ``obs_pkg``, 3 to 6, set to 4). A
+The core has ``MAC_LANES`` lanes (package ``obs_pkg``, 3 to 6, set to 3). A
 lane takes two complex 16-bit operands ``a`` and ``b`` per cycle and forms
 ``p = conj(a) * b``. Each part of ``p`` (33 bits) is rounded to 27 bits,
 ``p' = rnd(p, 6)``, and added into a 36-bit accumulator per part. A rounded
@@ -312,27 +312,49 @@ Schedule and throughput
 
 The update time runs from capture cycle 0 to the cycle in which the last
 coefficient beat is accepted, and must be at most
-``160,000 / MAC_LANES + 6,000`` cycles. The planned split at four lanes:
+``160,000 / MAC_LANES + 6,000`` cycles. The split at three lanes, as the
+units' own tests and the bench's workload run count it:
 
-=========================================  ===========  ===========
-phase                                      cycles       at 4 lanes
-=========================================  ===========  ===========
-capture                                    2,048        2,048
-demux and products                         2,048 + 50   2,100
-alignment                                  ceil(16/L) x 497 x 2       3,976
-accumulation                               ceil(90/L) x 512 x 2       23,552
-pass overhead and accumulator updates      about 20 a pass            1,500
-solve, two bands                           at most 6,000              6,000
-sum                                                      39,176
-limit                                                    46,000
-=========================================  ===========  ===========
+=========================================  ===========================  =================
+phase                                      cycles                       at 3 lanes
+=========================================  ===========================  =================
+capture                                    2,048 and 2 to leave         2,050
+demux and products, side by side           2,048 and the filter delay   2,077
+alignment                                  ceil(16/L) x 497 x 2         5,999
+accumulation                               ceil(90/L) x 512 x 2         30,726
+solve, two bands                           at most 6,000                about 4,300
+coefficient output                         24 beats                     about 30
+sum, workload run                                                       45,199
+limit                                                                   59,333
+=========================================  ===========================  =================
 
+Each accumulation pass streams all 512 samples, and its sums are written
+while the next pass runs, so a pass costs about 16 cycles beyond its samples.
 Separation follows the coefficients and is outside the update time, but the
 next capture waits for it. It takes 8 cycles a sample on one complex
-multiplier, about 8,200 cycles for both bands with every ready high, so an
-update starts about every 44,000 cycles at four lanes. A capture whose band
-received too few references writes its missing reference rows as zeros
-after the 2,048 cycles, which takes up to 256 cycles more.
+multiplier, about 8,200 cycles for both bands with every ready high. A
+capture whose band received too few references writes its missing reference
+rows as zeros after the 2,048 cycles, which takes up to 256 cycles more.
+
+Size and lane count
+-------------------
+
+The plan's figure of 42,000 synthesized cells at four lanes was too low for
+this data path. The flow's synthesis gives the following, and the lane count
+is set to three because that comes nearest the planned 50,000 placed
+instances. No logic was added or removed to approach the figure.
+
+==================  =====================  =========================  ===========================
+lanes               synthesized cells      synthesized area (um2)     placed instances (trial)
+==================  =====================  =========================  ===========================
+4                   127,712                25,352                     not placed
+3                   117,999                24,202                     116,637 and 556 hold buffers
+==================  =====================  =========================  ===========================
+
+The largest units at three lanes are the demux (about 25,000 cells, two NCOs,
+six mixer products and four half-band filters), the MAC engine (about 39,000
+with its three lanes of about 8,100 each), the solver and the separation
+(about 13,000 each) and the product builder (about 7,000).
 
 Clocks and resets
 -----------------

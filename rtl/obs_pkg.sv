@@ -3,7 +3,7 @@
 package obs_pkg;
 
   // MAC lanes, 3 to 6
-  localparam int MAC_LANES = 4;
+  localparam int MAC_LANES = 3;
 
   // Sizes
   localparam int CAPTURE_SAMPLES = 2048;

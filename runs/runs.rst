@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run of the flow on the whole ``obs_analyzer``. Slack is at
+the slow corner with 5% OCV and 27 ps of setup uncertainty, from estimated
+wire parasitics before routing and ideal clocks before the tree. Overflow is
+the global router's, DRC the detailed router's violation count, and area the
+standard-cell area without SRAMs.
+
+==================  ==========  =============  ===================  ==========  ========  ====  ==========
+run                 stage       WNS (ps)       TNS (ps)             hold (ps)   overflow  DRC   area (um2)
+==================  ==========  =============  ===================  ==========  ========  ====  ==========
+trial_place_l3      placement   -284.6         -57,973              -12.2       0         n/a   15,226
+==================  ==========  =============  ===================  ==========  ========  ====  ==========
+
+Records
+-------
+
+* ``trial_place_l3.rst``: first placement of the full design, which set the
+  lane count and sent the long paths back to the RTL
