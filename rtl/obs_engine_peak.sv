@@ -17,17 +17,52 @@ module obs_engine_peak
   output logic [3:0]  measured_lag1
 );
 
-  // Magnitude |C_I| + |C_Q|, each absolute value as its complement plus the
-  // sign bit so that one adder does the whole sum
+  // Form |C_I| + |C_Q| with each absolute value as its complement plus the
+  // sign bit. The two complements and one sign bit are compressed to a
+  // carry-save pair, and the other sign bit fills the free low carry bit, so
+  // the next stage holds only one two-operand add.
+  logic [35:0] flipped_i;
+  logic [35:0] flipped_q;
+  logic [35:0] increment_i;
+  logic [35:0] majority;
+  logic [35:0] partial_sum;
+  logic [36:0] partial_carry;
+
+  assign flipped_i = in_i ^ {36{in_i[35]}};
+  assign flipped_q = in_q ^ {36{in_q[35]}};
+  assign increment_i = 36'(in_i[35]);
+  assign majority = (flipped_i & flipped_q) | (flipped_i & increment_i) | (flipped_q & increment_i);
+  assign partial_sum = flipped_i ^ flipped_q ^ increment_i;
+  assign partial_carry = {majority, in_q[35]};
+
+  // Register the carry-save pair
+  logic        pair_valid;
+  logic        pair_band;
+  logic [3:0]  pair_lag;
+  logic [35:0] pair_sum;
+  logic [36:0] pair_carry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_valid <= 1'b0;
+      pair_band <= 1'b0;
+      pair_lag <= '0;
+      pair_sum <= '0;
+      pair_carry <= '0;
+    end else begin
+      pair_valid <= in_valid;
+      pair_band <= in_band;
+      pair_lag <= in_lag;
+      pair_sum <= partial_sum;
+      pair_carry <= partial_carry;
+    end
+  end
+
+  // Add the pair
   logic        magnitude_valid;
   logic        magnitude_band;
   logic [3:0]  magnitude_lag;
   logic [36:0] magnitude;
-  logic [35:0] flipped_i;
-  logic [35:0] flipped_q;
-
-  assign flipped_i = in_i ^ {36{in_i[35]}};
-  assign flipped_q = in_q ^ {36{in_q[35]}};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -36,10 +71,10 @@ module obs_engine_peak
       magnitude_lag <= '0;
       magnitude <= '0;
     end else begin
-      magnitude_valid <= in_valid;
-      magnitude_band <= in_band;
-      magnitude_lag <= in_lag;
-      magnitude <= {1'b0, flipped_i} + {1'b0, flipped_q} + 37'(in_i[35]) + 37'(in_q[35]);
+      magnitude_valid <= pair_valid;
+      magnitude_band <= pair_band;
+      magnitude_lag <= pair_lag;
+      magnitude <= {1'b0, pair_sum} + pair_carry;
     end
   end
 
@@ -73,6 +108,6 @@ module obs_engine_peak
     end
   end
 
-  assign busy = magnitude_valid;
+  assign busy = pair_valid | magnitude_valid;
 
 endmodule

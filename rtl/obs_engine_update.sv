@@ -31,6 +31,7 @@ module obs_engine_update
     READ,
     FETCH,
     ADD,
+    SATURATE,
     WRITE
   } state_t;
 
@@ -49,13 +50,16 @@ module obs_engine_update
   assign accept = in_valid & ((state == IDLE) | (state == WRITE));
   assign in_row = in_band ? 8'(ENTRIES) + 8'(in_entry) : 8'(in_entry);
 
-  // Saturating sums
+  // Add the sums in ADD and clamp them in SATURATE. An empty band adds its
+  // lane sum to zero, which cannot overflow, so it needs no read.
   logic [63:0]  added_i;
   logic [63:0]  added_q;
   logic         saturated_i;
   logic         saturated_q;
 
   obs_engine_sat_add u_add_i (
+    .clk(clk),
+    .rst(rst),
     .old_sum(old_i),
     .lane_sum(in_i),
     .new_sum(added_i),
@@ -63,18 +67,13 @@ module obs_engine_update
   );
 
   obs_engine_sat_add u_add_q (
+    .clk(clk),
+    .rst(rst),
     .old_sum(old_q),
     .lane_sum(in_q),
     .new_sum(added_q),
     .saturated(saturated_q)
   );
-
-  // An empty band is written without a read
-  logic [63:0]  written_i;
-  logic [63:0]  written_q;
-
-  assign written_i = empty ? {{28{in_i[35]}}, in_i} : added_i;
-  assign written_q = empty ? {{28{in_q[35]}}, in_q} : added_q;
 
   // Sequence and SRAM requests
   always_ff @(posedge clk) begin
@@ -114,17 +113,18 @@ module obs_engine_update
         end
         FETCH: begin
           state <= ADD;
-          if (~empty) begin
-            old_i <= accumulator_rdata[127:64];
-            old_q <= accumulator_rdata[63:0];
-          end
+          old_i <= empty ? 64'd0 : accumulator_rdata[127:64];
+          old_q <= empty ? 64'd0 : accumulator_rdata[63:0];
         end
         ADD: begin
+          state <= SATURATE;
+        end
+        SATURATE: begin
           state <= WRITE;
           accumulator_ce <= 1'b1;
           accumulator_we <= 1'b1;
           accumulator_addr <= row;
-          accumulator_wdata <= {written_i, written_q};
+          accumulator_wdata <= {added_i, added_q};
         end
         default: begin
           state <= IDLE;
@@ -133,12 +133,12 @@ module obs_engine_update
     end
   end
 
-  // Head is released once its write data is registered
+  // Release the head once the adders hold its sum
   assign in_take = state == ADD;
 
   assign busy = state != IDLE;
   assign event_band = band;
   assign stored = (state == WRITE) & last;
-  assign saturated = (state == ADD) & ~empty & (saturated_i | saturated_q);
+  assign saturated = (state == SATURATE) & (saturated_i | saturated_q);
 
 endmodule

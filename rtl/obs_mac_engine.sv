@@ -234,7 +234,6 @@ module obs_mac_engine
   logic        issue_last;
   logic [1:0]  issue_phase;
   logic [1:0]  issue_store_phase;
-  logic [6:0]  issue_base;
   logic [7:0]  basis_addr;
   logic [7:0]  product_addr;
   logic        product_ce;
@@ -253,7 +252,6 @@ module obs_mac_engine
       issue_last <= 1'b0;
       issue_phase <= '0;
       issue_store_phase <= '0;
-      issue_base <= '0;
     end else begin
       reference_ce <= beat;
       basis_addr <= beat ? {band, sample[8:2]} : 8'd0;
@@ -267,7 +265,6 @@ module obs_mac_engine
       issue_last <= beat & (sample == SUM_LAST);
       issue_phase <= sample[1:0];
       issue_store_phase <= top[1:0];
-      issue_base <= base;
     end
   end
 
@@ -285,34 +282,40 @@ module obs_mac_engine
   assign band_store_we = 1'b0;
   assign band_store_wdata = '0;
 
-  // Lane selects for the read data stage
-  logic [3:0] select_a [LANES];
-  logic [3:0] select_b [LANES];
+  // Decode the lane select codes from the pass base in the issue stage, so
+  // that the entry table and the one-hot decode fall in separate cycles
+  logic [3:0] issue_select_a [LANES];
+  logic [3:0] issue_select_b [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_select
     logic [6:0] index;
     logic [3:0] pair_a;
     logic [3:0] pair_b;
-    logic [3:0] idle_code;
     logic       lag_valid;
 
-    assign index = issue_base + 7'(lane);
+    assign index = base + 7'(lane);
     assign {pair_a, pair_b} = entry_pair(index);
-    assign idle_code = (lane == 0) ? SEL_PORT : SEL_ZERO;
     assign lag_valid = index < 7'(LAGS);
 
-    always_comb begin
-      if (~issue_active) begin
-        select_a[lane] = idle_code;
-        select_b[lane] = idle_code;
-      end else if (~accumulating) begin
-        select_a[lane] = lag_valid ? 4'd0 : SEL_ZERO;
-        select_b[lane] = lag_valid ? SEL_OWN : SEL_ZERO;
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        issue_select_a[lane] <= SEL_ZERO;
+        issue_select_b[lane] <= SEL_ZERO;
+      end else if (accumulating) begin
+        issue_select_a[lane] <= pair_a;
+        issue_select_b[lane] <= pair_b;
       end else begin
-        select_a[lane] = pair_a;
-        select_b[lane] = pair_b;
+        issue_select_a[lane] <= lag_valid ? 4'd0 : SEL_ZERO;
+        issue_select_b[lane] <= lag_valid ? SEL_OWN : SEL_ZERO;
       end
     end
+  end
+
+  // Select the solver port on lane 0 while the engine is idle
+  logic [15:0] idle_select [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_idle
+    assign idle_select[lane] = (lane == 0) ? one_hot(SEL_PORT) : 16'd0;
   end
 
   // Read data stage
@@ -345,8 +348,8 @@ module obs_mac_engine
       read_phase <= 4'd1 << issue_phase;
       read_store_phase <= 4'd1 << issue_store_phase;
       for (int lane = 0; lane < LANES; lane++) begin
-        read_select_a[lane] <= one_hot(select_a[lane]);
-        read_select_b[lane] <= one_hot(select_b[lane]);
+        read_select_a[lane] <= issue_active ? one_hot(issue_select_a[lane]) : idle_select[lane];
+        read_select_b[lane] <= issue_active ? one_hot(issue_select_b[lane]) : idle_select[lane];
       end
     end
   end

@@ -1,6 +1,8 @@
 // Saturating sum update proof
 
 module sat_add_check (
+  input logic        clk,
+  input logic        rst,
   input logic [63:0] old_sum,
   input logic [35:0] lane_sum
 );
@@ -9,6 +11,8 @@ module sat_add_check (
   logic        saturated;
 
   obs_engine_sat_add u_add (
+    .clk(clk),
+    .rst(rst),
     .old_sum(old_sum),
     .lane_sum(lane_sum),
     .new_sum(new_sum),
@@ -26,9 +30,27 @@ module sat_add_check (
   assign below = exact < $signed(65'h1_8000_0000_0000_0000);
   assign clamped = above ? 64'h7fff_ffff_ffff_ffff : below ? 64'h8000_0000_0000_0000 : exact[63:0];
 
+  // Expect the clamped sum one cycle later, and zero after a reset
+  logic        checked = 1'b0;
+  logic [63:0] expect_sum;
+  logic        expect_saturated;
+
+  always_ff @(posedge clk) begin
+    checked <= 1'b1;
+    if (rst) begin
+      expect_sum <= '0;
+      expect_saturated <= 1'b0;
+    end else begin
+      expect_sum <= clamped;
+      expect_saturated <= above | below;
+    end
+  end
+
   always_comb begin
-    assert (new_sum == clamped);
-    assert (saturated == (above | below));
+    if (checked) begin
+      assert (new_sum == expect_sum);
+      assert (saturated == expect_saturated);
+    end
   end
 
 endmodule
