@@ -141,7 +141,8 @@ The update phases in ``STATE`` are 0 idle, 1 capture, 2 demux, 3 alignment,
 4 accumulation, 5 solve, 6 coefficient output and 7 separation. "Core fresh"
 means that the core has been reset and has received no configuration since.
 
-A locked lag reads 0 while its band is unlocked, which is from a core reset
+A measured lag keeps the value of the last alignment, through a clear too. A
+locked lag reads 0 while its band is unlocked, which is from a core reset
 or a clear until the band's next accumulation. ``PHASE0`` is
 computed when the demux starts, so it changes within 20 cycles after the
 capture ends. ``SAT0`` and ``SAT1`` are

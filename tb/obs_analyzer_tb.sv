@@ -14,7 +14,7 @@ module obs_analyzer_tb;
   localparam int MAX_ENTRIES = 48;
 
   // Lane count that the throughput figure was written for
-  localparam int MAC_LANES_EXPECTED = 4;
+  localparam int MAC_LANES_EXPECTED = 3;
 
   // Register map
   localparam logic [9:0] ADDR_ID = 10'h000;
@@ -1189,8 +1189,69 @@ module obs_analyzer_tb;
       commit(CLEAR_BIT);
       wait_ring_idle("a clear between updates");
       note($sformatf("clear held for the update after %s", entry_text(entry)));
+      check_unlocked(entry);
     end
     entry_status_done[entry] = 1'b1;
+  endtask
+
+  // Read LAGS from a clear until the next accumulation
+  // The engine clock runs again in the alignment, so the locked fields are
+  // read there as well as between the updates.
+  task automatic check_unlocked(input int entry);
+    logic [31:0] value;
+    logic [31:0] lags;
+    logic [15:0] expected;
+    int judged;
+    bit applied;
+
+    // Wait for CLEAR_AT to name the next update
+    applied = 1'b0;
+    for (int poll = 0; poll < 2000 && !applied; poll++) begin
+      ring_read(ADDR_CLEAR_AT, value);
+      applied = ring_last_ok && value == entry_number[entry] + 1;
+    end
+    if (!applied) begin
+      mismatch($sformatf("clear after %s: CLEAR_AT never read %0d", entry_text(entry),
+                         entry_number[entry] + 1));
+      return;
+    end
+
+    // Between the updates, measured fields keep the last alignment's values
+    ring_wait(STATUS_SETTLE);
+    ring_read(ADDR_LAGS, lags);
+    ring_read(ADDR_STATE, value);
+    expected = {8'h00, status_words[case_base(entry) * 4][7:0]};
+    if (value[2:0] >= 3)
+      note($sformatf("clear after %s: LAGS not judged, the next update reached phase %0d",
+                     entry_text(entry), value[2:0]));
+    else if (lags[15:0] !== expected)
+      mismatch($sformatf("clear after %s: LAGS %04h, expected %04h with both bands unlocked",
+                         entry_text(entry), lags[15:0], expected));
+    else
+      note($sformatf("clear after %s: LAGS %04h with both bands unlocked", entry_text(entry),
+                     lags[15:0]));
+    entry_status_done[entry] = 1'b1;
+
+    // Follow the next alignment, each LAGS read judged by the STATE read after it
+    wait_phase(3, $sformatf("alignment after the clear after %s", entry_text(entry)));
+    judged = 0;
+    for (int poll = 0; poll < 1000; poll++) begin
+      ring_read(ADDR_LAGS, lags);
+      ring_read(ADDR_STATE, value);
+      if (!ring_last_ok || value[2:0] != 3)
+        break;
+      judged++;
+      if (lags[15:8] != 0) begin
+        mismatch($sformatf("clear after %s: LAGS %04h in the alignment, locked fields not 0",
+                           entry_text(entry), lags[15:0]));
+        break;
+      end
+    end
+    if (judged == 0)
+      mismatch($sformatf("clear after %s: no LAGS read fell in the alignment", entry_text(entry)));
+    else
+      note($sformatf("clear after %s: %0d LAGS reads in the alignment, last %04h",
+                     entry_text(entry), judged, lags[15:0]));
   endtask
 
   task automatic status_worker();
@@ -1349,6 +1410,10 @@ module obs_analyzer_tb;
         kind = $urandom % 6;
         if (kind == 2 && !traffic_known)
           kind = 0;
+
+        // Keep the first ring cycle after a reset busy, which the callers require
+        if (kind == 5 && ring_high_edges == 2)
+          kind = 0;
         data = $urandom;
         case (kind)
           0: begin
@@ -1403,6 +1468,56 @@ module obs_analyzer_tb;
     note($sformatf("frame %012h in the first ring cycle after the reset returned %b %012h", frame,
                    returned, result));
   endtask
+
+  // Frames in consecutive ring cycles, each checked for its acknowledge
+  task automatic ring_burst(input logic [47:0] frames [$], output logic [31:0] data [$]);
+    logic [47:0] expected;
+    data.delete();
+    ring_lock();
+    for (int index = 0; index <= frames.size(); index++) begin
+      @(negedge ring_clk);
+
+      // Check the frame of the previous cycle
+      if (index > 0) begin
+        expected = frames[index - 1];
+        expected[46] = 1'b1;
+        if (!ring_out_valid || ring_out_frame[47:32] !== expected[47:32] ||
+            (expected[47] && ring_out_frame[31:0] !== expected[31:0]))
+          mismatch($sformatf("burst frame %0d: sent %012h, got %b %012h", index - 1,
+                             frames[index - 1], ring_out_valid, ring_out_frame));
+        data.push_back(ring_out_frame[31:0]);
+      end
+
+      // Next frame
+      if (index < frames.size())
+        ring_drive(frames[index]);
+      else
+        ring_idle();
+    end
+    ring_busy = 1'b0;
+    last_progress = $realtime;
+  endtask
+
+  // RING_STATUS bit 0 must stay high from the last request until it falls, and then stay low
+  function automatic void check_status_fall(logic [31:0] data [$], int first, string what);
+    int fall;
+    fall = -1;
+    if (!data[first][0])
+      mismatch($sformatf("%s: RING_STATUS bit 0 is low in the frame after the request", what));
+    for (int index = first; index < data.size(); index++) begin
+      if (fall < 0 && !data[index][0])
+        fall = index;
+      else if (fall >= 0 && data[index][0])
+        mismatch($sformatf("%s: RING_STATUS bit 0 fell in frame %0d and rose again in frame %0d",
+                           what, fall, index));
+    end
+    if (fall < 0)
+      mismatch($sformatf("%s: RING_STATUS bit 0 stayed high for %0d frames", what,
+                         data.size() - first));
+    else
+      note($sformatf("%s: RING_STATUS bit 0 fell %0d frames after the last request", what,
+                     fall - first + 1));
+  endfunction
 
   // Sustained updates with every ready high
   task automatic test_workload();
@@ -1809,6 +1924,7 @@ module obs_analyzer_tb;
     ring_read(ADDR_RING_STATUS, data);
     if (ring_last_ok && !data[0])
       mismatch("RING_STATUS does not show the commit waiting for the core reset");
+    expect_no_report("the core still in reset after both resets");
     #($urandom % 30);
     core_reset_end();
     wait_active(single_config, "commit made during the core reset");
@@ -1886,6 +2002,50 @@ module obs_analyzer_tb;
     value.freq0 = freq0;
     expect_config(value, "ring registers after the reload");
     wait_active(value, "commit written during the reload");
+    expect_update_cycles(entry, "after a ring reset");
+
+    // Both resets, the ring released first, with a finished update in the core's last report
+    note("status while the core stays in reset after both resets");
+    ring_wait(STATUS_SETTLE + $urandom % 8);
+    expect_update_cycles(entry, "before both resets");
+    core_reset_begin();
+    ring_reset_begin();
+    #($urandom % 30);
+    ring_reset_end();
+    for (int round = 0; round < 4; round++) begin
+      ring_wait(1 + $urandom % 12);
+      expect_no_report($sformatf("the core still in reset after both resets, read %0d", round));
+    end
+    core_reset_end();
+    wait_active(CONFIG_RESET, "set sent as the core leaves reset");
+    for (int round = 0; round < 3; round++) begin
+      ring_wait(1 + $urandom % 12);
+      expect_register(ADDR_UPDATE_CYCLES, 32'h0, "after both resets");
+      expect_register(ADDR_UPDATE_COUNT, 32'h0, "after both resets");
+    end
+  endtask
+
+  // Status reads 0 until the first report after a ring reset
+  task automatic expect_no_report(input string what);
+    logic [31:0] status;
+    ring_read(ADDR_RING_STATUS, status);
+    if (ring_last_ok && !status[1])
+      mismatch($sformatf("%s: RING_STATUS %0h does not show the reload outstanding", what,
+                         status[1:0]));
+    expect_register(ADDR_UPDATE_CYCLES, 32'h0, what);
+    expect_register(ADDR_UPDATE_COUNT, 32'h0, what);
+    expect_register(ADDR_FLAGS, 32'h0, what);
+    expect_register(ADDR_PHASE0, 32'h0, what);
+  endtask
+
+  // UPDATE_CYCLES keeps the last update's count until the next update ends
+  task automatic expect_update_cycles(input int entry, input string what);
+    logic [31:0] cycles;
+    ring_read(ADDR_UPDATE_CYCLES, cycles);
+    if (ring_last_ok && (longint'(cycles) > entry_cycles[entry] + CYCLES_TOLERANCE ||
+                         longint'(cycles) + CYCLES_TOLERANCE < entry_cycles[entry]))
+      mismatch($sformatf("%s: UPDATE_CYCLES %0d, %s measured %0d at the ports", what, cycles,
+                         entry_text(entry), entry_cycles[entry]));
   endtask
 
   // Ring node frames and every register
@@ -1896,6 +2056,8 @@ module obs_analyzer_tb;
     logic [31:0] pattern;
     logic [47:0] frame;
     logic [47:0] result;
+    logic [47:0] burst [$];
+    logic [31:0] returned_data [$];
     config_t value;
     bit returned;
     int window;
@@ -1993,6 +2155,37 @@ module obs_analyzer_tb;
     // Frames back to back
     note("frames back to back");
     ring_traffic(96);
+
+    // Second commit while the first is in transfer, with a new field value
+    note("commits in consecutive ring cycles");
+    value = random_config(1'b0);
+    write_config(value);
+    pattern = $urandom & 32'hFFFF;
+    value.freq0 = pattern ^ 32'h8000;
+    burst.delete();
+    burst.push_back(make_frame(1, 0, 0, ADDR_FREQ0, pattern));
+    burst.push_back(make_frame(1, 0, 0, ADDR_COMMIT, COMMIT_BIT));
+    burst.push_back(make_frame(1, 0, 0, ADDR_FREQ0, value.freq0));
+    burst.push_back(make_frame(1, 0, 0, ADDR_COMMIT, COMMIT_BIT));
+    repeat (16)
+      burst.push_back(make_frame(0, 0, 0, ADDR_RING_STATUS, $urandom));
+    ring_burst(burst, returned_data);
+    check_status_fall(returned_data, 4, "two commits with a write between");
+    wait_active(value, "second of two commits with a write between");
+    expect_register(ADDR_RING_STATUS, 32'h0, "after two commits with a write between");
+
+    // Second commit in the cycle after the first, so that it waits for the first acknowledge
+    value.load = $urandom & 32'hFFFF;
+    burst.delete();
+    burst.push_back(make_frame(1, 0, 0, ADDR_LOAD, value.load));
+    burst.push_back(make_frame(1, 0, 0, ADDR_COMMIT, COMMIT_BIT));
+    burst.push_back(make_frame(1, 0, 0, ADDR_COMMIT, COMMIT_BIT));
+    repeat (16)
+      burst.push_back(make_frame(0, 0, 0, ADDR_RING_STATUS, $urandom));
+    ring_burst(burst, returned_data);
+    check_status_fall(returned_data, 3, "two commits back to back");
+    wait_active(value, "two commits back to back");
+    expect_register(ADDR_RING_STATUS, 32'h0, "after two commits back to back");
 
     // No capture while ENABLE is 0, even with references offered
     note("references with ENABLE 0 and with ENABLE 1 but no reference");
