@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
 """Write rtl/obs_nco_table.sv, the 256-entry table of the band NCOs.
 
-The mixer forms its complex product from three real products, so the table
-gives cos_tab[i], cos_tab[i] + sin_tab[i] and cos_tab[i] - sin_tab[i], where
-cos_tab[i] = round(32767 cos(2 pi i / 256)) and sin_tab[i] likewise.
+The table gives cos_tab[i] = round(32767 cos(2 pi i / 256)) and sin_tab[i]
+likewise, both as 16-bit signed values.
 """
 
 import argparse
@@ -39,8 +38,7 @@ def module_text():
         "module obs_nco_table (",
         "  input  logic        [7:0]  index,",
         "  output logic signed [15:0] cosine,",
-        "  output logic signed [16:0] sum,",
-        "  output logic signed [16:0] difference",
+        "  output logic signed [15:0] sine",
         ");",
         "",
         "  always_comb begin",
@@ -49,14 +47,12 @@ def module_text():
     for index in range(ENTRIES):
         lines.append("      8'd%d: begin" % index)
         lines.append("        cosine = %s;" % literal(cosine[index], 16))
-        lines.append("        sum = %s;" % literal(cosine[index] + sine[index], 17))
-        lines.append("        difference = %s;" % literal(cosine[index] - sine[index], 17))
+        lines.append("        sine = %s;" % literal(sine[index], 16))
         lines.append("      end")
     lines += [
         "      default: begin",
         "        cosine = 16'sd0;",
-        "        sum = 17'sd0;",
-        "        difference = 17'sd0;",
+        "        sine = 16'sd0;",
         "      end",
         "    endcase",
         "  end",

@@ -70,42 +70,74 @@ module obs_capture (
     in_ref1 <= {ref1_i, ref1_q};
   end
 
+  // delay the samples by one cycle
+  // arm arrives late from the control, so the start decision only sets
+  // start_taken, and the capture runs one cycle behind on these copies. They
+  // are loaded every cycle and need no reset.
+  logic        late_obs_valid;
+  logic [23:0] late_obs;
+  logic        late_ref0_valid;
+  logic [31:0] late_ref0;
+  logic        late_ref1_valid;
+  logic [31:0] late_ref1;
+
+  always_ff @(posedge clk) begin
+    late_obs_valid <= in_obs_valid;
+    late_obs <= {in_obs_i, in_obs_q};
+    late_ref0_valid <= in_ref0_valid;
+    late_ref0 <= in_ref0;
+    late_ref1_valid <= in_ref1_valid;
+    late_ref1 <= in_ref1;
+  end
+
   // NCO time
-  // The count restarts at -1, so in the cycle after edge K it holds K - 2,
-  // which is the time of the sample that the pin registers hold then.
+  // The count restarts at -2, so two cycles after edge K, when start_taken
+  // is set, it holds K - 2.
   logic [15:0] nco_time;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      nco_time <= '1;
+      nco_time <= 16'hFFFE;
     end else begin
       nco_time <= nco_time + 16'd1;
     end
   end
 
-  // capture window
-  logic        capturing;
-  logic        flushing;
+  // decide the start
+  logic start_taken;
+  logic capturing;
+  logic flushing;
+
+  assign started = arm & in_ref0_valid & ~start_taken & ~capturing & ~flushing;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_taken <= 1'b0;
+      capture_time <= '0;
+    end else begin
+      start_taken <= started;
+      if (start_taken) begin
+        capture_time <= nco_time;
+      end
+    end
+  end
+
+  // capture window, one cycle behind the start
   logic        active;
   logic [10:0] sample;
   logic        last_sample;
 
-  assign started = arm & in_ref0_valid & ~capturing & ~flushing;
-  assign active = started | capturing;
+  assign active = start_taken | capturing;
   assign last_sample = active & (sample == LAST_SAMPLE);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       capturing <= 1'b0;
       sample <= '0;
-      capture_time <= '0;
     end else begin
-      if (started) begin
-        capture_time <= nco_time;
-      end
       if (last_sample) begin
         capturing <= 1'b0;
-      end else if (started) begin
+      end else if (start_taken) begin
         capturing <= 1'b1;
       end
       if (active) begin
@@ -118,9 +150,9 @@ module obs_capture (
   always_ff @(posedge clk) begin
     if (rst) begin
       obs_gap <= 1'b0;
-    end else if (started) begin
-      obs_gap <= ~in_obs_valid;
-    end else if (active & ~in_obs_valid) begin
+    end else if (start_taken) begin
+      obs_gap <= ~late_obs_valid;
+    end else if (active & ~late_obs_valid) begin
       obs_gap <= 1'b1;
     end
   end
@@ -134,7 +166,7 @@ module obs_capture (
   logic        capture_write0;
   logic        capture_write1;
 
-  assign obs_sample = in_obs_valid ? {in_obs_i, in_obs_q} : 24'd0;
+  assign obs_sample = late_obs_valid ? late_obs : 24'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -189,8 +221,8 @@ module obs_capture (
   logic         flush_emit1;
   logic         finished;
 
-  assign accept0 = active & in_ref0_valid & ~count0[9];
-  assign accept1 = active & in_ref1_valid & ~count1[9];
+  assign accept0 = active & late_ref0_valid & ~count0[9];
+  assign accept1 = active & late_ref1_valid & ~count1[9];
   assign complete0 = accept0 & (count0[1:0] == 2'd3);
   assign complete1 = accept1 & (count1[1:0] == 2'd3);
 
@@ -210,9 +242,9 @@ module obs_capture (
     end else if (accept0) begin
       count0 <= count0 + 10'd1;
       case (count0[1:0])
-        2'd0: gather0[31:0] <= in_ref0;
-        2'd1: gather0[63:32] <= in_ref0;
-        2'd2: gather0[95:64] <= in_ref0;
+        2'd0: gather0[31:0] <= late_ref0;
+        2'd1: gather0[63:32] <= late_ref0;
+        2'd2: gather0[95:64] <= late_ref0;
         default: gather0 <= '0;
       endcase
     end else if (flush_emit0) begin
@@ -230,9 +262,9 @@ module obs_capture (
     end else if (accept1) begin
       count1 <= count1 + 10'd1;
       case (count1[1:0])
-        2'd0: gather1[31:0] <= in_ref1;
-        2'd1: gather1[63:32] <= in_ref1;
-        2'd2: gather1[95:64] <= in_ref1;
+        2'd0: gather1[31:0] <= late_ref1;
+        2'd1: gather1[63:32] <= late_ref1;
+        2'd2: gather1[95:64] <= late_ref1;
         default: gather1 <= '0;
       endcase
     end else if (flush_emit1) begin
@@ -260,16 +292,16 @@ module obs_capture (
       pending <= complete0 & complete1;
       if (complete0 & complete1) begin
         pending_row <= count1[8:2];
-        pending_data <= {in_ref1, gather1};
+        pending_data <= {late_ref1, gather1};
       end
 
       reference_write <= complete0 | complete1 | pending | flush_emit0 | flush_emit1;
       if (complete0) begin
         reference_row <= {1'b0, count0[8:2]};
-        reference_data <= {in_ref0, gather0};
+        reference_data <= {late_ref0, gather0};
       end else if (complete1) begin
         reference_row <= {1'b1, count1[8:2]};
-        reference_data <= {in_ref1, gather1};
+        reference_data <= {late_ref1, gather1};
       end else if (pending) begin
         reference_row <= {1'b1, pending_row};
         reference_data <= pending_data;
@@ -304,7 +336,7 @@ module obs_capture (
       end else if (finished) begin
         flushing <= 1'b0;
       end
-      if (started) begin
+      if (start_taken) begin
         ref_short0 <= 1'b0;
         ref_short1 <= 1'b0;
       end else begin

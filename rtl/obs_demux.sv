@@ -5,7 +5,7 @@ module obs_demux (
   input  logic         rst,
 
   // sequencer
-  // The frequencies are used until done and must not change during a run.
+  // The frequencies and the capture time are taken at start.
   input  logic         start,
   output logic         done,
   input  logic [15:0]  freq0,
@@ -38,6 +38,28 @@ module obs_demux (
 
   localparam logic [10:0] LAST_SAMPLE = 11'd2047;
   localparam logic [7:0]  LAST_ROW = 8'd255;
+
+  // encode bits [2j+1 : 2j-1] as a Booth digit {negative, single, double}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    logic negative;
+    logic single;
+    logic double;
+    negative = bits[2];
+    single = bits[1] ^ bits[0];
+    double = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    return {negative, single, double};
+  endfunction
+
+  // encode a 12-bit sample part in six radix-4 digits
+  function automatic logic [5:0][2:0] booth_digits(input logic [11:0] value);
+    logic [12:0] extended;
+    logic [5:0][2:0] digits;
+    extended = {value, 1'b0};
+    for (int digit = 0; digit < 6; digit++) begin
+      digits[digit] = booth_digit(extended[2 * digit +: 3]);
+    end
+    return digits;
+  endfunction
 
   // phase multiply, one bit of T0 a cycle, MSB first
   logic        multiplying;
@@ -164,29 +186,26 @@ module obs_demux (
     end
   end
 
-  // add I and Q for the mixers
-  logic        sample_valid;
-  logic [11:0] sample_i;
-  logic [11:0] sample_q;
-  logic [12:0] sample_sum;
+  // encode the sample for both mixers
+  logic            sample_valid;
+  logic [5:0][2:0] digits_i;
+  logic [5:0][2:0] digits_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sample_valid <= 1'b0;
-      sample_i <= '0;
-      sample_q <= '0;
-      sample_sum <= '0;
+      digits_i <= '0;
+      digits_q <= '0;
     end else begin
       sample_valid <= unpacked_valid;
-      sample_i <= unpacked_i;
-      sample_q <= unpacked_q;
-      sample_sum <= {unpacked_i[11], unpacked_i} + {unpacked_q[11], unpacked_q};
+      digits_i <= booth_digits(unpacked_i);
+      digits_q <= booth_digits(unpacked_q);
     end
   end
 
   // band 0 and band 1 up to the first decimator
   // The phase of sample k is formed while the sample is unpacked, so the
-  // table output meets the sample in the next stage.
+  // table output meets the digits of the sample in the next stage.
   logic        latch;
   logic        step;
   logic        half_valid;
@@ -209,9 +228,8 @@ module obs_demux (
     .step(step),
     .phase0(phase0_0),
     .sample_valid(sample_valid),
-    .sample_i(sample_i),
-    .sample_q(sample_q),
-    .sample_sum(sample_sum),
+    .digits_i(digits_i),
+    .digits_q(digits_q),
     .half_valid(half_valid),
     .half_i(half0_i),
     .half_q(half0_q)
@@ -228,9 +246,8 @@ module obs_demux (
     .step(step),
     .phase0(phase0_1),
     .sample_valid(sample_valid),
-    .sample_i(sample_i),
-    .sample_q(sample_q),
-    .sample_sum(sample_sum),
+    .digits_i(digits_i),
+    .digits_q(digits_q),
     .half_valid(),
     .half_i(half1_i),
     .half_q(half1_q)

@@ -15,6 +15,15 @@ module obs_halfband_h1 (
   output logic [15:0] out_q
 );
 
+  // add three rows in carry-save form, giving {carry, sum}
+  function automatic logic [1:0][21:0] compress(input logic [21:0] a, input logic [21:0] b, input logic [21:0] c);
+    logic [21:0] sum;
+    logic [21:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
   // I is filtered in the cycle of its even input and Q one cycle later, from
   // delay lines that run one cycle behind, so both share one filter pipe.
 
@@ -88,13 +97,14 @@ module obs_halfband_h1 (
     end
   end
 
-  // pre-add the symmetric taps of I or Q
+  // pick the taps of I or Q
   logic        pick_q;
   logic        pick_valid;
   logic [15:0] pick_in;
   logic [15:0] pick_even1;
   logic [15:0] pick_even2;
   logic [15:0] pick_even3;
+  logic [15:0] pick_centre;
 
   assign pick_q = late_valid & ~late_odd;
   assign pick_valid = (in_valid & ~odd) | pick_q;
@@ -102,40 +112,69 @@ module obs_halfband_h1 (
   assign pick_even1 = pick_q ? even1_q : even1_i;
   assign pick_even2 = pick_q ? even2_q : even2_i;
   assign pick_even3 = pick_q ? even3_q : even3_i;
+  assign pick_centre = pick_q ? odd3_q : odd3_i;
+
+  // weight the taps in carry-save rows
+  // The taps enter as 9 x = 8 x + x and 16 x, the outer pair inverted. The
+  // constant row holds the rounding 16 and the +1 of each inversion. The
+  // centre tap z[2m-3] stays in the odd line until the next odd input.
+  logic [21:0]      in_wide;
+  logic [21:0]      even1_wide;
+  logic [21:0]      even2_wide;
+  logic [21:0]      even3_wide;
+  logic [21:0]      centre_wide;
+  logic [7:0][21:0] rows;
+  logic [1:0][21:0] first;
+  logic [1:0][21:0] second;
+  logic [1:0][21:0] third;
+  logic [1:0][21:0] fourth;
+  logic [1:0][21:0] fifth;
+  logic [1:0][21:0] sixth;
+
+  assign in_wide = {{6{pick_in[15]}}, pick_in};
+  assign even1_wide = {{6{pick_even1[15]}}, pick_even1};
+  assign even2_wide = {{6{pick_even2[15]}}, pick_even2};
+  assign even3_wide = {{6{pick_even3[15]}}, pick_even3};
+  assign centre_wide = {{6{pick_centre[15]}}, pick_centre};
+  assign rows[0] = even1_wide << 3;
+  assign rows[1] = even1_wide;
+  assign rows[2] = even2_wide << 3;
+  assign rows[3] = even2_wide;
+  assign rows[4] = centre_wide << 4;
+  assign rows[5] = ~in_wide;
+  assign rows[6] = ~even3_wide;
+  assign rows[7] = 22'd18;
+
+  assign first = compress(rows[0], rows[1], rows[2]);
+  assign second = compress(rows[3], rows[4], rows[5]);
+  assign third = compress(first[0], first[1], second[0]);
+  assign fourth = compress(second[1], rows[6], rows[7]);
+  assign fifth = compress(third[0], third[1], fourth[0]);
+  assign sixth = compress(fifth[0], fifth[1], fourth[1]);
 
   logic        sum_valid;
   logic        sum_q;
-  logic [16:0] outer;
-  logic [16:0] inner;
+  logic [21:0] row_sum;
+  logic [21:0] row_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       sum_valid <= 1'b0;
       sum_q <= 1'b0;
-      outer <= '0;
-      inner <= '0;
+      row_sum <= '0;
+      row_carry <= '0;
     end else begin
       sum_valid <= pick_valid;
       sum_q <= pick_q;
-      outer <= {pick_in[15], pick_in} + {pick_even3[15], pick_even3};
-      inner <= {pick_even1[15], pick_even1} + {pick_even2[15], pick_even2};
+      row_sum <= sixth[0];
+      row_carry <= sixth[1];
     end
   end
 
-  // weight the taps and round
-  // The centre tap z[2m-3] is still in the odd line in this cycle, because
-  // the next odd input shifts it out at the end of the cycle.
-  logic [15:0] centre;
-  logic [21:0] inner_wide;
-  logic [21:0] outer_wide;
-  logic [21:0] centre_wide;
+  // add the rows and round
   logic [21:0] total;
 
-  assign centre = sum_q ? odd3_q : odd3_i;
-  assign inner_wide = {{5{inner[16]}}, inner};
-  assign outer_wide = {{5{outer[16]}}, outer};
-  assign centre_wide = {{6{centre[15]}}, centre};
-  assign total = (inner_wide << 3) + inner_wide - outer_wide + (centre_wide << 4) + 22'd16;
+  assign total = row_sum + row_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -21,6 +21,15 @@ module obs_halfband_h2 (
   output logic [15:0] out1_q
 );
 
+  // add three rows in carry-save form, giving {carry, sum}
+  function automatic logic [1:0][25:0] compress(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
+    logic [25:0] sum;
+    logic [25:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
   // Streams 0 to 3 are band 0 I, band 0 Q, band 1 I and band 1 Q. Stream s
   // takes each input s cycles after in_valid. An output needs four cycles of
   // the one filter pipe, and there are four cycles between even inputs.
@@ -167,49 +176,77 @@ module obs_halfband_h2 (
     end
   end
 
-  // weight the taps in three partial sums
-  // The centre tap u[2m-5] stays in the odd line until the stream's next
-  // odd input, two cycles after u[2m]. The rounding constant rides in the
-  // outer sum, and the middle sum holds 25 times its pair and is subtracted
-  // at the end.
-  logic [15:0] centre;
-  logic [25:0] outer_wide;
-  logic [25:0] middle_wide;
-  logic [25:0] inner_wide;
-  logic [25:0] centre_wide;
+  // weight the taps in carry-save rows
+  // The pairs enter as 3 x = 2 x + x, 25 x = 16 x + 8 x + x, inverted, and
+  // 150 x = 128 x + 16 x + 4 x + 2 x. The constant row holds the rounding
+  // 256 and the +1 of each inversion. The centre tap u[2m-5] stays in the
+  // odd line until the stream's next odd input, two cycles after u[2m].
+  logic [15:0]       centre;
+  logic [25:0]       outer_wide;
+  logic [25:0]       middle_wide;
+  logic [25:0]       inner_wide;
+  logic [25:0]       centre_wide;
+  logic [10:0][25:0] rows;
+  logic [1:0][25:0]  first;
+  logic [1:0][25:0]  second;
+  logic [1:0][25:0]  third;
+  logic [1:0][25:0]  fourth;
+  logic [1:0][25:0]  fifth;
+  logic [1:0][25:0]  sixth;
+  logic [1:0][25:0]  seventh;
+  logic [1:0][25:0]  eighth;
+  logic [1:0][25:0]  ninth;
 
   assign centre = odd5[sum_stream];
   assign outer_wide = {{9{outer[16]}}, outer};
   assign middle_wide = {{9{middle[16]}}, middle};
   assign inner_wide = {{9{inner[16]}}, inner};
   assign centre_wide = {{10{centre[15]}}, centre};
+  assign rows[0] = outer_wide << 1;
+  assign rows[1] = outer_wide;
+  assign rows[2] = ~(middle_wide << 4);
+  assign rows[3] = ~(middle_wide << 3);
+  assign rows[4] = ~middle_wide;
+  assign rows[5] = inner_wide << 7;
+  assign rows[6] = inner_wide << 4;
+  assign rows[7] = inner_wide << 2;
+  assign rows[8] = inner_wide << 1;
+  assign rows[9] = centre_wide << 8;
+  assign rows[10] = 26'd259;
+
+  assign first = compress(rows[0], rows[1], rows[2]);
+  assign second = compress(rows[3], rows[4], rows[5]);
+  assign third = compress(rows[6], rows[7], rows[8]);
+  assign fourth = compress(first[0], first[1], second[0]);
+  assign fifth = compress(second[1], third[0], third[1]);
+  assign sixth = compress(fourth[0], fourth[1], fifth[0]);
+  assign seventh = compress(fifth[1], rows[9], rows[10]);
+  assign eighth = compress(sixth[0], sixth[1], seventh[0]);
+  assign ninth = compress(eighth[0], eighth[1], seventh[1]);
 
   logic        partial_valid;
   logic [1:0]  partial_stream;
-  logic [25:0] outer_sum;
-  logic [25:0] middle_sum;
-  logic [25:0] inner_sum;
+  logic [25:0] row_sum;
+  logic [25:0] row_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       partial_valid <= 1'b0;
       partial_stream <= '0;
-      outer_sum <= '0;
-      middle_sum <= '0;
-      inner_sum <= '0;
+      row_sum <= '0;
+      row_carry <= '0;
     end else begin
       partial_valid <= sum_valid;
       partial_stream <= sum_stream;
-      outer_sum <= (outer_wide << 1) + outer_wide + (centre_wide << 8) + 26'd256;
-      middle_sum <= (middle_wide << 4) + (middle_wide << 3) + middle_wide;
-      inner_sum <= (inner_wide << 7) + (inner_wide << 4) + (inner_wide << 2) + (inner_wide << 1);
+      row_sum <= ninth[0];
+      row_carry <= ninth[1];
     end
   end
 
-  // add and round
+  // add the rows and round
   logic [25:0] total;
 
-  assign total = outer_sum - middle_sum + inner_sum;
+  assign total = row_sum + row_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -4,1296 +4,1038 @@
 module obs_nco_table (
   input  logic        [7:0]  index,
   output logic signed [15:0] cosine,
-  output logic signed [16:0] sum,
-  output logic signed [16:0] difference
+  output logic signed [15:0] sine
 );
 
   always_comb begin
     case (index)
       8'd0: begin
         cosine = 16'sd32767;
-        sum = 17'sd32767;
-        difference = 17'sd32767;
+        sine = 16'sd0;
       end
       8'd1: begin
         cosine = 16'sd32757;
-        sum = 17'sd33561;
-        difference = 17'sd31953;
+        sine = 16'sd804;
       end
       8'd2: begin
         cosine = 16'sd32728;
-        sum = 17'sd34336;
-        difference = 17'sd31120;
+        sine = 16'sd1608;
       end
       8'd3: begin
         cosine = 16'sd32678;
-        sum = 17'sd35088;
-        difference = 17'sd30268;
+        sine = 16'sd2410;
       end
       8'd4: begin
         cosine = 16'sd32609;
-        sum = 17'sd35821;
-        difference = 17'sd29397;
+        sine = 16'sd3212;
       end
       8'd5: begin
         cosine = 16'sd32521;
-        sum = 17'sd36532;
-        difference = 17'sd28510;
+        sine = 16'sd4011;
       end
       8'd6: begin
         cosine = 16'sd32412;
-        sum = 17'sd37220;
-        difference = 17'sd27604;
+        sine = 16'sd4808;
       end
       8'd7: begin
         cosine = 16'sd32285;
-        sum = 17'sd37887;
-        difference = 17'sd26683;
+        sine = 16'sd5602;
       end
       8'd8: begin
         cosine = 16'sd32137;
-        sum = 17'sd38530;
-        difference = 17'sd25744;
+        sine = 16'sd6393;
       end
       8'd9: begin
         cosine = 16'sd31971;
-        sum = 17'sd39150;
-        difference = 17'sd24792;
+        sine = 16'sd7179;
       end
       8'd10: begin
         cosine = 16'sd31785;
-        sum = 17'sd39747;
-        difference = 17'sd23823;
+        sine = 16'sd7962;
       end
       8'd11: begin
         cosine = 16'sd31580;
-        sum = 17'sd40319;
-        difference = 17'sd22841;
+        sine = 16'sd8739;
       end
       8'd12: begin
         cosine = 16'sd31356;
-        sum = 17'sd40868;
-        difference = 17'sd21844;
+        sine = 16'sd9512;
       end
       8'd13: begin
         cosine = 16'sd31113;
-        sum = 17'sd41391;
-        difference = 17'sd20835;
+        sine = 16'sd10278;
       end
       8'd14: begin
         cosine = 16'sd30852;
-        sum = 17'sd41891;
-        difference = 17'sd19813;
+        sine = 16'sd11039;
       end
       8'd15: begin
         cosine = 16'sd30571;
-        sum = 17'sd42364;
-        difference = 17'sd18778;
+        sine = 16'sd11793;
       end
       8'd16: begin
         cosine = 16'sd30273;
-        sum = 17'sd42812;
-        difference = 17'sd17734;
+        sine = 16'sd12539;
       end
       8'd17: begin
         cosine = 16'sd29956;
-        sum = 17'sd43235;
-        difference = 17'sd16677;
+        sine = 16'sd13279;
       end
       8'd18: begin
         cosine = 16'sd29621;
-        sum = 17'sd43631;
-        difference = 17'sd15611;
+        sine = 16'sd14010;
       end
       8'd19: begin
         cosine = 16'sd29268;
-        sum = 17'sd44000;
-        difference = 17'sd14536;
+        sine = 16'sd14732;
       end
       8'd20: begin
         cosine = 16'sd28898;
-        sum = 17'sd44344;
-        difference = 17'sd13452;
+        sine = 16'sd15446;
       end
       8'd21: begin
         cosine = 16'sd28510;
-        sum = 17'sd44661;
-        difference = 17'sd12359;
+        sine = 16'sd16151;
       end
       8'd22: begin
         cosine = 16'sd28105;
-        sum = 17'sd44951;
-        difference = 17'sd11259;
+        sine = 16'sd16846;
       end
       8'd23: begin
         cosine = 16'sd27683;
-        sum = 17'sd45213;
-        difference = 17'sd10153;
+        sine = 16'sd17530;
       end
       8'd24: begin
         cosine = 16'sd27245;
-        sum = 17'sd45449;
-        difference = 17'sd9041;
+        sine = 16'sd18204;
       end
       8'd25: begin
         cosine = 16'sd26790;
-        sum = 17'sd45658;
-        difference = 17'sd7922;
+        sine = 16'sd18868;
       end
       8'd26: begin
         cosine = 16'sd26319;
-        sum = 17'sd45838;
-        difference = 17'sd6800;
+        sine = 16'sd19519;
       end
       8'd27: begin
         cosine = 16'sd25832;
-        sum = 17'sd45991;
-        difference = 17'sd5673;
+        sine = 16'sd20159;
       end
       8'd28: begin
         cosine = 16'sd25329;
-        sum = 17'sd46116;
-        difference = 17'sd4542;
+        sine = 16'sd20787;
       end
       8'd29: begin
         cosine = 16'sd24811;
-        sum = 17'sd46214;
-        difference = 17'sd3408;
+        sine = 16'sd21403;
       end
       8'd30: begin
         cosine = 16'sd24279;
-        sum = 17'sd46284;
-        difference = 17'sd2274;
+        sine = 16'sd22005;
       end
       8'd31: begin
         cosine = 16'sd23731;
-        sum = 17'sd46325;
-        difference = 17'sd1137;
+        sine = 16'sd22594;
       end
       8'd32: begin
         cosine = 16'sd23170;
-        sum = 17'sd46340;
-        difference = 17'sd0;
+        sine = 16'sd23170;
       end
       8'd33: begin
         cosine = 16'sd22594;
-        sum = 17'sd46325;
-        difference = -17'sd1137;
+        sine = 16'sd23731;
       end
       8'd34: begin
         cosine = 16'sd22005;
-        sum = 17'sd46284;
-        difference = -17'sd2274;
+        sine = 16'sd24279;
       end
       8'd35: begin
         cosine = 16'sd21403;
-        sum = 17'sd46214;
-        difference = -17'sd3408;
+        sine = 16'sd24811;
       end
       8'd36: begin
         cosine = 16'sd20787;
-        sum = 17'sd46116;
-        difference = -17'sd4542;
+        sine = 16'sd25329;
       end
       8'd37: begin
         cosine = 16'sd20159;
-        sum = 17'sd45991;
-        difference = -17'sd5673;
+        sine = 16'sd25832;
       end
       8'd38: begin
         cosine = 16'sd19519;
-        sum = 17'sd45838;
-        difference = -17'sd6800;
+        sine = 16'sd26319;
       end
       8'd39: begin
         cosine = 16'sd18868;
-        sum = 17'sd45658;
-        difference = -17'sd7922;
+        sine = 16'sd26790;
       end
       8'd40: begin
         cosine = 16'sd18204;
-        sum = 17'sd45449;
-        difference = -17'sd9041;
+        sine = 16'sd27245;
       end
       8'd41: begin
         cosine = 16'sd17530;
-        sum = 17'sd45213;
-        difference = -17'sd10153;
+        sine = 16'sd27683;
       end
       8'd42: begin
         cosine = 16'sd16846;
-        sum = 17'sd44951;
-        difference = -17'sd11259;
+        sine = 16'sd28105;
       end
       8'd43: begin
         cosine = 16'sd16151;
-        sum = 17'sd44661;
-        difference = -17'sd12359;
+        sine = 16'sd28510;
       end
       8'd44: begin
         cosine = 16'sd15446;
-        sum = 17'sd44344;
-        difference = -17'sd13452;
+        sine = 16'sd28898;
       end
       8'd45: begin
         cosine = 16'sd14732;
-        sum = 17'sd44000;
-        difference = -17'sd14536;
+        sine = 16'sd29268;
       end
       8'd46: begin
         cosine = 16'sd14010;
-        sum = 17'sd43631;
-        difference = -17'sd15611;
+        sine = 16'sd29621;
       end
       8'd47: begin
         cosine = 16'sd13279;
-        sum = 17'sd43235;
-        difference = -17'sd16677;
+        sine = 16'sd29956;
       end
       8'd48: begin
         cosine = 16'sd12539;
-        sum = 17'sd42812;
-        difference = -17'sd17734;
+        sine = 16'sd30273;
       end
       8'd49: begin
         cosine = 16'sd11793;
-        sum = 17'sd42364;
-        difference = -17'sd18778;
+        sine = 16'sd30571;
       end
       8'd50: begin
         cosine = 16'sd11039;
-        sum = 17'sd41891;
-        difference = -17'sd19813;
+        sine = 16'sd30852;
       end
       8'd51: begin
         cosine = 16'sd10278;
-        sum = 17'sd41391;
-        difference = -17'sd20835;
+        sine = 16'sd31113;
       end
       8'd52: begin
         cosine = 16'sd9512;
-        sum = 17'sd40868;
-        difference = -17'sd21844;
+        sine = 16'sd31356;
       end
       8'd53: begin
         cosine = 16'sd8739;
-        sum = 17'sd40319;
-        difference = -17'sd22841;
+        sine = 16'sd31580;
       end
       8'd54: begin
         cosine = 16'sd7962;
-        sum = 17'sd39747;
-        difference = -17'sd23823;
+        sine = 16'sd31785;
       end
       8'd55: begin
         cosine = 16'sd7179;
-        sum = 17'sd39150;
-        difference = -17'sd24792;
+        sine = 16'sd31971;
       end
       8'd56: begin
         cosine = 16'sd6393;
-        sum = 17'sd38530;
-        difference = -17'sd25744;
+        sine = 16'sd32137;
       end
       8'd57: begin
         cosine = 16'sd5602;
-        sum = 17'sd37887;
-        difference = -17'sd26683;
+        sine = 16'sd32285;
       end
       8'd58: begin
         cosine = 16'sd4808;
-        sum = 17'sd37220;
-        difference = -17'sd27604;
+        sine = 16'sd32412;
       end
       8'd59: begin
         cosine = 16'sd4011;
-        sum = 17'sd36532;
-        difference = -17'sd28510;
+        sine = 16'sd32521;
       end
       8'd60: begin
         cosine = 16'sd3212;
-        sum = 17'sd35821;
-        difference = -17'sd29397;
+        sine = 16'sd32609;
       end
       8'd61: begin
         cosine = 16'sd2410;
-        sum = 17'sd35088;
-        difference = -17'sd30268;
+        sine = 16'sd32678;
       end
       8'd62: begin
         cosine = 16'sd1608;
-        sum = 17'sd34336;
-        difference = -17'sd31120;
+        sine = 16'sd32728;
       end
       8'd63: begin
         cosine = 16'sd804;
-        sum = 17'sd33561;
-        difference = -17'sd31953;
+        sine = 16'sd32757;
       end
       8'd64: begin
         cosine = 16'sd0;
-        sum = 17'sd32767;
-        difference = -17'sd32767;
+        sine = 16'sd32767;
       end
       8'd65: begin
         cosine = -16'sd804;
-        sum = 17'sd31953;
-        difference = -17'sd33561;
+        sine = 16'sd32757;
       end
       8'd66: begin
         cosine = -16'sd1608;
-        sum = 17'sd31120;
-        difference = -17'sd34336;
+        sine = 16'sd32728;
       end
       8'd67: begin
         cosine = -16'sd2410;
-        sum = 17'sd30268;
-        difference = -17'sd35088;
+        sine = 16'sd32678;
       end
       8'd68: begin
         cosine = -16'sd3212;
-        sum = 17'sd29397;
-        difference = -17'sd35821;
+        sine = 16'sd32609;
       end
       8'd69: begin
         cosine = -16'sd4011;
-        sum = 17'sd28510;
-        difference = -17'sd36532;
+        sine = 16'sd32521;
       end
       8'd70: begin
         cosine = -16'sd4808;
-        sum = 17'sd27604;
-        difference = -17'sd37220;
+        sine = 16'sd32412;
       end
       8'd71: begin
         cosine = -16'sd5602;
-        sum = 17'sd26683;
-        difference = -17'sd37887;
+        sine = 16'sd32285;
       end
       8'd72: begin
         cosine = -16'sd6393;
-        sum = 17'sd25744;
-        difference = -17'sd38530;
+        sine = 16'sd32137;
       end
       8'd73: begin
         cosine = -16'sd7179;
-        sum = 17'sd24792;
-        difference = -17'sd39150;
+        sine = 16'sd31971;
       end
       8'd74: begin
         cosine = -16'sd7962;
-        sum = 17'sd23823;
-        difference = -17'sd39747;
+        sine = 16'sd31785;
       end
       8'd75: begin
         cosine = -16'sd8739;
-        sum = 17'sd22841;
-        difference = -17'sd40319;
+        sine = 16'sd31580;
       end
       8'd76: begin
         cosine = -16'sd9512;
-        sum = 17'sd21844;
-        difference = -17'sd40868;
+        sine = 16'sd31356;
       end
       8'd77: begin
         cosine = -16'sd10278;
-        sum = 17'sd20835;
-        difference = -17'sd41391;
+        sine = 16'sd31113;
       end
       8'd78: begin
         cosine = -16'sd11039;
-        sum = 17'sd19813;
-        difference = -17'sd41891;
+        sine = 16'sd30852;
       end
       8'd79: begin
         cosine = -16'sd11793;
-        sum = 17'sd18778;
-        difference = -17'sd42364;
+        sine = 16'sd30571;
       end
       8'd80: begin
         cosine = -16'sd12539;
-        sum = 17'sd17734;
-        difference = -17'sd42812;
+        sine = 16'sd30273;
       end
       8'd81: begin
         cosine = -16'sd13279;
-        sum = 17'sd16677;
-        difference = -17'sd43235;
+        sine = 16'sd29956;
       end
       8'd82: begin
         cosine = -16'sd14010;
-        sum = 17'sd15611;
-        difference = -17'sd43631;
+        sine = 16'sd29621;
       end
       8'd83: begin
         cosine = -16'sd14732;
-        sum = 17'sd14536;
-        difference = -17'sd44000;
+        sine = 16'sd29268;
       end
       8'd84: begin
         cosine = -16'sd15446;
-        sum = 17'sd13452;
-        difference = -17'sd44344;
+        sine = 16'sd28898;
       end
       8'd85: begin
         cosine = -16'sd16151;
-        sum = 17'sd12359;
-        difference = -17'sd44661;
+        sine = 16'sd28510;
       end
       8'd86: begin
         cosine = -16'sd16846;
-        sum = 17'sd11259;
-        difference = -17'sd44951;
+        sine = 16'sd28105;
       end
       8'd87: begin
         cosine = -16'sd17530;
-        sum = 17'sd10153;
-        difference = -17'sd45213;
+        sine = 16'sd27683;
       end
       8'd88: begin
         cosine = -16'sd18204;
-        sum = 17'sd9041;
-        difference = -17'sd45449;
+        sine = 16'sd27245;
       end
       8'd89: begin
         cosine = -16'sd18868;
-        sum = 17'sd7922;
-        difference = -17'sd45658;
+        sine = 16'sd26790;
       end
       8'd90: begin
         cosine = -16'sd19519;
-        sum = 17'sd6800;
-        difference = -17'sd45838;
+        sine = 16'sd26319;
       end
       8'd91: begin
         cosine = -16'sd20159;
-        sum = 17'sd5673;
-        difference = -17'sd45991;
+        sine = 16'sd25832;
       end
       8'd92: begin
         cosine = -16'sd20787;
-        sum = 17'sd4542;
-        difference = -17'sd46116;
+        sine = 16'sd25329;
       end
       8'd93: begin
         cosine = -16'sd21403;
-        sum = 17'sd3408;
-        difference = -17'sd46214;
+        sine = 16'sd24811;
       end
       8'd94: begin
         cosine = -16'sd22005;
-        sum = 17'sd2274;
-        difference = -17'sd46284;
+        sine = 16'sd24279;
       end
       8'd95: begin
         cosine = -16'sd22594;
-        sum = 17'sd1137;
-        difference = -17'sd46325;
+        sine = 16'sd23731;
       end
       8'd96: begin
         cosine = -16'sd23170;
-        sum = 17'sd0;
-        difference = -17'sd46340;
+        sine = 16'sd23170;
       end
       8'd97: begin
         cosine = -16'sd23731;
-        sum = -17'sd1137;
-        difference = -17'sd46325;
+        sine = 16'sd22594;
       end
       8'd98: begin
         cosine = -16'sd24279;
-        sum = -17'sd2274;
-        difference = -17'sd46284;
+        sine = 16'sd22005;
       end
       8'd99: begin
         cosine = -16'sd24811;
-        sum = -17'sd3408;
-        difference = -17'sd46214;
+        sine = 16'sd21403;
       end
       8'd100: begin
         cosine = -16'sd25329;
-        sum = -17'sd4542;
-        difference = -17'sd46116;
+        sine = 16'sd20787;
       end
       8'd101: begin
         cosine = -16'sd25832;
-        sum = -17'sd5673;
-        difference = -17'sd45991;
+        sine = 16'sd20159;
       end
       8'd102: begin
         cosine = -16'sd26319;
-        sum = -17'sd6800;
-        difference = -17'sd45838;
+        sine = 16'sd19519;
       end
       8'd103: begin
         cosine = -16'sd26790;
-        sum = -17'sd7922;
-        difference = -17'sd45658;
+        sine = 16'sd18868;
       end
       8'd104: begin
         cosine = -16'sd27245;
-        sum = -17'sd9041;
-        difference = -17'sd45449;
+        sine = 16'sd18204;
       end
       8'd105: begin
         cosine = -16'sd27683;
-        sum = -17'sd10153;
-        difference = -17'sd45213;
+        sine = 16'sd17530;
       end
       8'd106: begin
         cosine = -16'sd28105;
-        sum = -17'sd11259;
-        difference = -17'sd44951;
+        sine = 16'sd16846;
       end
       8'd107: begin
         cosine = -16'sd28510;
-        sum = -17'sd12359;
-        difference = -17'sd44661;
+        sine = 16'sd16151;
       end
       8'd108: begin
         cosine = -16'sd28898;
-        sum = -17'sd13452;
-        difference = -17'sd44344;
+        sine = 16'sd15446;
       end
       8'd109: begin
         cosine = -16'sd29268;
-        sum = -17'sd14536;
-        difference = -17'sd44000;
+        sine = 16'sd14732;
       end
       8'd110: begin
         cosine = -16'sd29621;
-        sum = -17'sd15611;
-        difference = -17'sd43631;
+        sine = 16'sd14010;
       end
       8'd111: begin
         cosine = -16'sd29956;
-        sum = -17'sd16677;
-        difference = -17'sd43235;
+        sine = 16'sd13279;
       end
       8'd112: begin
         cosine = -16'sd30273;
-        sum = -17'sd17734;
-        difference = -17'sd42812;
+        sine = 16'sd12539;
       end
       8'd113: begin
         cosine = -16'sd30571;
-        sum = -17'sd18778;
-        difference = -17'sd42364;
+        sine = 16'sd11793;
       end
       8'd114: begin
         cosine = -16'sd30852;
-        sum = -17'sd19813;
-        difference = -17'sd41891;
+        sine = 16'sd11039;
       end
       8'd115: begin
         cosine = -16'sd31113;
-        sum = -17'sd20835;
-        difference = -17'sd41391;
+        sine = 16'sd10278;
       end
       8'd116: begin
         cosine = -16'sd31356;
-        sum = -17'sd21844;
-        difference = -17'sd40868;
+        sine = 16'sd9512;
       end
       8'd117: begin
         cosine = -16'sd31580;
-        sum = -17'sd22841;
-        difference = -17'sd40319;
+        sine = 16'sd8739;
       end
       8'd118: begin
         cosine = -16'sd31785;
-        sum = -17'sd23823;
-        difference = -17'sd39747;
+        sine = 16'sd7962;
       end
       8'd119: begin
         cosine = -16'sd31971;
-        sum = -17'sd24792;
-        difference = -17'sd39150;
+        sine = 16'sd7179;
       end
       8'd120: begin
         cosine = -16'sd32137;
-        sum = -17'sd25744;
-        difference = -17'sd38530;
+        sine = 16'sd6393;
       end
       8'd121: begin
         cosine = -16'sd32285;
-        sum = -17'sd26683;
-        difference = -17'sd37887;
+        sine = 16'sd5602;
       end
       8'd122: begin
         cosine = -16'sd32412;
-        sum = -17'sd27604;
-        difference = -17'sd37220;
+        sine = 16'sd4808;
       end
       8'd123: begin
         cosine = -16'sd32521;
-        sum = -17'sd28510;
-        difference = -17'sd36532;
+        sine = 16'sd4011;
       end
       8'd124: begin
         cosine = -16'sd32609;
-        sum = -17'sd29397;
-        difference = -17'sd35821;
+        sine = 16'sd3212;
       end
       8'd125: begin
         cosine = -16'sd32678;
-        sum = -17'sd30268;
-        difference = -17'sd35088;
+        sine = 16'sd2410;
       end
       8'd126: begin
         cosine = -16'sd32728;
-        sum = -17'sd31120;
-        difference = -17'sd34336;
+        sine = 16'sd1608;
       end
       8'd127: begin
         cosine = -16'sd32757;
-        sum = -17'sd31953;
-        difference = -17'sd33561;
+        sine = 16'sd804;
       end
       8'd128: begin
         cosine = -16'sd32767;
-        sum = -17'sd32767;
-        difference = -17'sd32767;
+        sine = 16'sd0;
       end
       8'd129: begin
         cosine = -16'sd32757;
-        sum = -17'sd33561;
-        difference = -17'sd31953;
+        sine = -16'sd804;
       end
       8'd130: begin
         cosine = -16'sd32728;
-        sum = -17'sd34336;
-        difference = -17'sd31120;
+        sine = -16'sd1608;
       end
       8'd131: begin
         cosine = -16'sd32678;
-        sum = -17'sd35088;
-        difference = -17'sd30268;
+        sine = -16'sd2410;
       end
       8'd132: begin
         cosine = -16'sd32609;
-        sum = -17'sd35821;
-        difference = -17'sd29397;
+        sine = -16'sd3212;
       end
       8'd133: begin
         cosine = -16'sd32521;
-        sum = -17'sd36532;
-        difference = -17'sd28510;
+        sine = -16'sd4011;
       end
       8'd134: begin
         cosine = -16'sd32412;
-        sum = -17'sd37220;
-        difference = -17'sd27604;
+        sine = -16'sd4808;
       end
       8'd135: begin
         cosine = -16'sd32285;
-        sum = -17'sd37887;
-        difference = -17'sd26683;
+        sine = -16'sd5602;
       end
       8'd136: begin
         cosine = -16'sd32137;
-        sum = -17'sd38530;
-        difference = -17'sd25744;
+        sine = -16'sd6393;
       end
       8'd137: begin
         cosine = -16'sd31971;
-        sum = -17'sd39150;
-        difference = -17'sd24792;
+        sine = -16'sd7179;
       end
       8'd138: begin
         cosine = -16'sd31785;
-        sum = -17'sd39747;
-        difference = -17'sd23823;
+        sine = -16'sd7962;
       end
       8'd139: begin
         cosine = -16'sd31580;
-        sum = -17'sd40319;
-        difference = -17'sd22841;
+        sine = -16'sd8739;
       end
       8'd140: begin
         cosine = -16'sd31356;
-        sum = -17'sd40868;
-        difference = -17'sd21844;
+        sine = -16'sd9512;
       end
       8'd141: begin
         cosine = -16'sd31113;
-        sum = -17'sd41391;
-        difference = -17'sd20835;
+        sine = -16'sd10278;
       end
       8'd142: begin
         cosine = -16'sd30852;
-        sum = -17'sd41891;
-        difference = -17'sd19813;
+        sine = -16'sd11039;
       end
       8'd143: begin
         cosine = -16'sd30571;
-        sum = -17'sd42364;
-        difference = -17'sd18778;
+        sine = -16'sd11793;
       end
       8'd144: begin
         cosine = -16'sd30273;
-        sum = -17'sd42812;
-        difference = -17'sd17734;
+        sine = -16'sd12539;
       end
       8'd145: begin
         cosine = -16'sd29956;
-        sum = -17'sd43235;
-        difference = -17'sd16677;
+        sine = -16'sd13279;
       end
       8'd146: begin
         cosine = -16'sd29621;
-        sum = -17'sd43631;
-        difference = -17'sd15611;
+        sine = -16'sd14010;
       end
       8'd147: begin
         cosine = -16'sd29268;
-        sum = -17'sd44000;
-        difference = -17'sd14536;
+        sine = -16'sd14732;
       end
       8'd148: begin
         cosine = -16'sd28898;
-        sum = -17'sd44344;
-        difference = -17'sd13452;
+        sine = -16'sd15446;
       end
       8'd149: begin
         cosine = -16'sd28510;
-        sum = -17'sd44661;
-        difference = -17'sd12359;
+        sine = -16'sd16151;
       end
       8'd150: begin
         cosine = -16'sd28105;
-        sum = -17'sd44951;
-        difference = -17'sd11259;
+        sine = -16'sd16846;
       end
       8'd151: begin
         cosine = -16'sd27683;
-        sum = -17'sd45213;
-        difference = -17'sd10153;
+        sine = -16'sd17530;
       end
       8'd152: begin
         cosine = -16'sd27245;
-        sum = -17'sd45449;
-        difference = -17'sd9041;
+        sine = -16'sd18204;
       end
       8'd153: begin
         cosine = -16'sd26790;
-        sum = -17'sd45658;
-        difference = -17'sd7922;
+        sine = -16'sd18868;
       end
       8'd154: begin
         cosine = -16'sd26319;
-        sum = -17'sd45838;
-        difference = -17'sd6800;
+        sine = -16'sd19519;
       end
       8'd155: begin
         cosine = -16'sd25832;
-        sum = -17'sd45991;
-        difference = -17'sd5673;
+        sine = -16'sd20159;
       end
       8'd156: begin
         cosine = -16'sd25329;
-        sum = -17'sd46116;
-        difference = -17'sd4542;
+        sine = -16'sd20787;
       end
       8'd157: begin
         cosine = -16'sd24811;
-        sum = -17'sd46214;
-        difference = -17'sd3408;
+        sine = -16'sd21403;
       end
       8'd158: begin
         cosine = -16'sd24279;
-        sum = -17'sd46284;
-        difference = -17'sd2274;
+        sine = -16'sd22005;
       end
       8'd159: begin
         cosine = -16'sd23731;
-        sum = -17'sd46325;
-        difference = -17'sd1137;
+        sine = -16'sd22594;
       end
       8'd160: begin
         cosine = -16'sd23170;
-        sum = -17'sd46340;
-        difference = 17'sd0;
+        sine = -16'sd23170;
       end
       8'd161: begin
         cosine = -16'sd22594;
-        sum = -17'sd46325;
-        difference = 17'sd1137;
+        sine = -16'sd23731;
       end
       8'd162: begin
         cosine = -16'sd22005;
-        sum = -17'sd46284;
-        difference = 17'sd2274;
+        sine = -16'sd24279;
       end
       8'd163: begin
         cosine = -16'sd21403;
-        sum = -17'sd46214;
-        difference = 17'sd3408;
+        sine = -16'sd24811;
       end
       8'd164: begin
         cosine = -16'sd20787;
-        sum = -17'sd46116;
-        difference = 17'sd4542;
+        sine = -16'sd25329;
       end
       8'd165: begin
         cosine = -16'sd20159;
-        sum = -17'sd45991;
-        difference = 17'sd5673;
+        sine = -16'sd25832;
       end
       8'd166: begin
         cosine = -16'sd19519;
-        sum = -17'sd45838;
-        difference = 17'sd6800;
+        sine = -16'sd26319;
       end
       8'd167: begin
         cosine = -16'sd18868;
-        sum = -17'sd45658;
-        difference = 17'sd7922;
+        sine = -16'sd26790;
       end
       8'd168: begin
         cosine = -16'sd18204;
-        sum = -17'sd45449;
-        difference = 17'sd9041;
+        sine = -16'sd27245;
       end
       8'd169: begin
         cosine = -16'sd17530;
-        sum = -17'sd45213;
-        difference = 17'sd10153;
+        sine = -16'sd27683;
       end
       8'd170: begin
         cosine = -16'sd16846;
-        sum = -17'sd44951;
-        difference = 17'sd11259;
+        sine = -16'sd28105;
       end
       8'd171: begin
         cosine = -16'sd16151;
-        sum = -17'sd44661;
-        difference = 17'sd12359;
+        sine = -16'sd28510;
       end
       8'd172: begin
         cosine = -16'sd15446;
-        sum = -17'sd44344;
-        difference = 17'sd13452;
+        sine = -16'sd28898;
       end
       8'd173: begin
         cosine = -16'sd14732;
-        sum = -17'sd44000;
-        difference = 17'sd14536;
+        sine = -16'sd29268;
       end
       8'd174: begin
         cosine = -16'sd14010;
-        sum = -17'sd43631;
-        difference = 17'sd15611;
+        sine = -16'sd29621;
       end
       8'd175: begin
         cosine = -16'sd13279;
-        sum = -17'sd43235;
-        difference = 17'sd16677;
+        sine = -16'sd29956;
       end
       8'd176: begin
         cosine = -16'sd12539;
-        sum = -17'sd42812;
-        difference = 17'sd17734;
+        sine = -16'sd30273;
       end
       8'd177: begin
         cosine = -16'sd11793;
-        sum = -17'sd42364;
-        difference = 17'sd18778;
+        sine = -16'sd30571;
       end
       8'd178: begin
         cosine = -16'sd11039;
-        sum = -17'sd41891;
-        difference = 17'sd19813;
+        sine = -16'sd30852;
       end
       8'd179: begin
         cosine = -16'sd10278;
-        sum = -17'sd41391;
-        difference = 17'sd20835;
+        sine = -16'sd31113;
       end
       8'd180: begin
         cosine = -16'sd9512;
-        sum = -17'sd40868;
-        difference = 17'sd21844;
+        sine = -16'sd31356;
       end
       8'd181: begin
         cosine = -16'sd8739;
-        sum = -17'sd40319;
-        difference = 17'sd22841;
+        sine = -16'sd31580;
       end
       8'd182: begin
         cosine = -16'sd7962;
-        sum = -17'sd39747;
-        difference = 17'sd23823;
+        sine = -16'sd31785;
       end
       8'd183: begin
         cosine = -16'sd7179;
-        sum = -17'sd39150;
-        difference = 17'sd24792;
+        sine = -16'sd31971;
       end
       8'd184: begin
         cosine = -16'sd6393;
-        sum = -17'sd38530;
-        difference = 17'sd25744;
+        sine = -16'sd32137;
       end
       8'd185: begin
         cosine = -16'sd5602;
-        sum = -17'sd37887;
-        difference = 17'sd26683;
+        sine = -16'sd32285;
       end
       8'd186: begin
         cosine = -16'sd4808;
-        sum = -17'sd37220;
-        difference = 17'sd27604;
+        sine = -16'sd32412;
       end
       8'd187: begin
         cosine = -16'sd4011;
-        sum = -17'sd36532;
-        difference = 17'sd28510;
+        sine = -16'sd32521;
       end
       8'd188: begin
         cosine = -16'sd3212;
-        sum = -17'sd35821;
-        difference = 17'sd29397;
+        sine = -16'sd32609;
       end
       8'd189: begin
         cosine = -16'sd2410;
-        sum = -17'sd35088;
-        difference = 17'sd30268;
+        sine = -16'sd32678;
       end
       8'd190: begin
         cosine = -16'sd1608;
-        sum = -17'sd34336;
-        difference = 17'sd31120;
+        sine = -16'sd32728;
       end
       8'd191: begin
         cosine = -16'sd804;
-        sum = -17'sd33561;
-        difference = 17'sd31953;
+        sine = -16'sd32757;
       end
       8'd192: begin
         cosine = 16'sd0;
-        sum = -17'sd32767;
-        difference = 17'sd32767;
+        sine = -16'sd32767;
       end
       8'd193: begin
         cosine = 16'sd804;
-        sum = -17'sd31953;
-        difference = 17'sd33561;
+        sine = -16'sd32757;
       end
       8'd194: begin
         cosine = 16'sd1608;
-        sum = -17'sd31120;
-        difference = 17'sd34336;
+        sine = -16'sd32728;
       end
       8'd195: begin
         cosine = 16'sd2410;
-        sum = -17'sd30268;
-        difference = 17'sd35088;
+        sine = -16'sd32678;
       end
       8'd196: begin
         cosine = 16'sd3212;
-        sum = -17'sd29397;
-        difference = 17'sd35821;
+        sine = -16'sd32609;
       end
       8'd197: begin
         cosine = 16'sd4011;
-        sum = -17'sd28510;
-        difference = 17'sd36532;
+        sine = -16'sd32521;
       end
       8'd198: begin
         cosine = 16'sd4808;
-        sum = -17'sd27604;
-        difference = 17'sd37220;
+        sine = -16'sd32412;
       end
       8'd199: begin
         cosine = 16'sd5602;
-        sum = -17'sd26683;
-        difference = 17'sd37887;
+        sine = -16'sd32285;
       end
       8'd200: begin
         cosine = 16'sd6393;
-        sum = -17'sd25744;
-        difference = 17'sd38530;
+        sine = -16'sd32137;
       end
       8'd201: begin
         cosine = 16'sd7179;
-        sum = -17'sd24792;
-        difference = 17'sd39150;
+        sine = -16'sd31971;
       end
       8'd202: begin
         cosine = 16'sd7962;
-        sum = -17'sd23823;
-        difference = 17'sd39747;
+        sine = -16'sd31785;
       end
       8'd203: begin
         cosine = 16'sd8739;
-        sum = -17'sd22841;
-        difference = 17'sd40319;
+        sine = -16'sd31580;
       end
       8'd204: begin
         cosine = 16'sd9512;
-        sum = -17'sd21844;
-        difference = 17'sd40868;
+        sine = -16'sd31356;
       end
       8'd205: begin
         cosine = 16'sd10278;
-        sum = -17'sd20835;
-        difference = 17'sd41391;
+        sine = -16'sd31113;
       end
       8'd206: begin
         cosine = 16'sd11039;
-        sum = -17'sd19813;
-        difference = 17'sd41891;
+        sine = -16'sd30852;
       end
       8'd207: begin
         cosine = 16'sd11793;
-        sum = -17'sd18778;
-        difference = 17'sd42364;
+        sine = -16'sd30571;
       end
       8'd208: begin
         cosine = 16'sd12539;
-        sum = -17'sd17734;
-        difference = 17'sd42812;
+        sine = -16'sd30273;
       end
       8'd209: begin
         cosine = 16'sd13279;
-        sum = -17'sd16677;
-        difference = 17'sd43235;
+        sine = -16'sd29956;
       end
       8'd210: begin
         cosine = 16'sd14010;
-        sum = -17'sd15611;
-        difference = 17'sd43631;
+        sine = -16'sd29621;
       end
       8'd211: begin
         cosine = 16'sd14732;
-        sum = -17'sd14536;
-        difference = 17'sd44000;
+        sine = -16'sd29268;
       end
       8'd212: begin
         cosine = 16'sd15446;
-        sum = -17'sd13452;
-        difference = 17'sd44344;
+        sine = -16'sd28898;
       end
       8'd213: begin
         cosine = 16'sd16151;
-        sum = -17'sd12359;
-        difference = 17'sd44661;
+        sine = -16'sd28510;
       end
       8'd214: begin
         cosine = 16'sd16846;
-        sum = -17'sd11259;
-        difference = 17'sd44951;
+        sine = -16'sd28105;
       end
       8'd215: begin
         cosine = 16'sd17530;
-        sum = -17'sd10153;
-        difference = 17'sd45213;
+        sine = -16'sd27683;
       end
       8'd216: begin
         cosine = 16'sd18204;
-        sum = -17'sd9041;
-        difference = 17'sd45449;
+        sine = -16'sd27245;
       end
       8'd217: begin
         cosine = 16'sd18868;
-        sum = -17'sd7922;
-        difference = 17'sd45658;
+        sine = -16'sd26790;
       end
       8'd218: begin
         cosine = 16'sd19519;
-        sum = -17'sd6800;
-        difference = 17'sd45838;
+        sine = -16'sd26319;
       end
       8'd219: begin
         cosine = 16'sd20159;
-        sum = -17'sd5673;
-        difference = 17'sd45991;
+        sine = -16'sd25832;
       end
       8'd220: begin
         cosine = 16'sd20787;
-        sum = -17'sd4542;
-        difference = 17'sd46116;
+        sine = -16'sd25329;
       end
       8'd221: begin
         cosine = 16'sd21403;
-        sum = -17'sd3408;
-        difference = 17'sd46214;
+        sine = -16'sd24811;
       end
       8'd222: begin
         cosine = 16'sd22005;
-        sum = -17'sd2274;
-        difference = 17'sd46284;
+        sine = -16'sd24279;
       end
       8'd223: begin
         cosine = 16'sd22594;
-        sum = -17'sd1137;
-        difference = 17'sd46325;
+        sine = -16'sd23731;
       end
       8'd224: begin
         cosine = 16'sd23170;
-        sum = 17'sd0;
-        difference = 17'sd46340;
+        sine = -16'sd23170;
       end
       8'd225: begin
         cosine = 16'sd23731;
-        sum = 17'sd1137;
-        difference = 17'sd46325;
+        sine = -16'sd22594;
       end
       8'd226: begin
         cosine = 16'sd24279;
-        sum = 17'sd2274;
-        difference = 17'sd46284;
+        sine = -16'sd22005;
       end
       8'd227: begin
         cosine = 16'sd24811;
-        sum = 17'sd3408;
-        difference = 17'sd46214;
+        sine = -16'sd21403;
       end
       8'd228: begin
         cosine = 16'sd25329;
-        sum = 17'sd4542;
-        difference = 17'sd46116;
+        sine = -16'sd20787;
       end
       8'd229: begin
         cosine = 16'sd25832;
-        sum = 17'sd5673;
-        difference = 17'sd45991;
+        sine = -16'sd20159;
       end
       8'd230: begin
         cosine = 16'sd26319;
-        sum = 17'sd6800;
-        difference = 17'sd45838;
+        sine = -16'sd19519;
       end
       8'd231: begin
         cosine = 16'sd26790;
-        sum = 17'sd7922;
-        difference = 17'sd45658;
+        sine = -16'sd18868;
       end
       8'd232: begin
         cosine = 16'sd27245;
-        sum = 17'sd9041;
-        difference = 17'sd45449;
+        sine = -16'sd18204;
       end
       8'd233: begin
         cosine = 16'sd27683;
-        sum = 17'sd10153;
-        difference = 17'sd45213;
+        sine = -16'sd17530;
       end
       8'd234: begin
         cosine = 16'sd28105;
-        sum = 17'sd11259;
-        difference = 17'sd44951;
+        sine = -16'sd16846;
       end
       8'd235: begin
         cosine = 16'sd28510;
-        sum = 17'sd12359;
-        difference = 17'sd44661;
+        sine = -16'sd16151;
       end
       8'd236: begin
         cosine = 16'sd28898;
-        sum = 17'sd13452;
-        difference = 17'sd44344;
+        sine = -16'sd15446;
       end
       8'd237: begin
         cosine = 16'sd29268;
-        sum = 17'sd14536;
-        difference = 17'sd44000;
+        sine = -16'sd14732;
       end
       8'd238: begin
         cosine = 16'sd29621;
-        sum = 17'sd15611;
-        difference = 17'sd43631;
+        sine = -16'sd14010;
       end
       8'd239: begin
         cosine = 16'sd29956;
-        sum = 17'sd16677;
-        difference = 17'sd43235;
+        sine = -16'sd13279;
       end
       8'd240: begin
         cosine = 16'sd30273;
-        sum = 17'sd17734;
-        difference = 17'sd42812;
+        sine = -16'sd12539;
       end
       8'd241: begin
         cosine = 16'sd30571;
-        sum = 17'sd18778;
-        difference = 17'sd42364;
+        sine = -16'sd11793;
       end
       8'd242: begin
         cosine = 16'sd30852;
-        sum = 17'sd19813;
-        difference = 17'sd41891;
+        sine = -16'sd11039;
       end
       8'd243: begin
         cosine = 16'sd31113;
-        sum = 17'sd20835;
-        difference = 17'sd41391;
+        sine = -16'sd10278;
       end
       8'd244: begin
         cosine = 16'sd31356;
-        sum = 17'sd21844;
-        difference = 17'sd40868;
+        sine = -16'sd9512;
       end
       8'd245: begin
         cosine = 16'sd31580;
-        sum = 17'sd22841;
-        difference = 17'sd40319;
+        sine = -16'sd8739;
       end
       8'd246: begin
         cosine = 16'sd31785;
-        sum = 17'sd23823;
-        difference = 17'sd39747;
+        sine = -16'sd7962;
       end
       8'd247: begin
         cosine = 16'sd31971;
-        sum = 17'sd24792;
-        difference = 17'sd39150;
+        sine = -16'sd7179;
       end
       8'd248: begin
         cosine = 16'sd32137;
-        sum = 17'sd25744;
-        difference = 17'sd38530;
+        sine = -16'sd6393;
       end
       8'd249: begin
         cosine = 16'sd32285;
-        sum = 17'sd26683;
-        difference = 17'sd37887;
+        sine = -16'sd5602;
       end
       8'd250: begin
         cosine = 16'sd32412;
-        sum = 17'sd27604;
-        difference = 17'sd37220;
+        sine = -16'sd4808;
       end
       8'd251: begin
         cosine = 16'sd32521;
-        sum = 17'sd28510;
-        difference = 17'sd36532;
+        sine = -16'sd4011;
       end
       8'd252: begin
         cosine = 16'sd32609;
-        sum = 17'sd29397;
-        difference = 17'sd35821;
+        sine = -16'sd3212;
       end
       8'd253: begin
         cosine = 16'sd32678;
-        sum = 17'sd30268;
-        difference = 17'sd35088;
+        sine = -16'sd2410;
       end
       8'd254: begin
         cosine = 16'sd32728;
-        sum = 17'sd31120;
-        difference = 17'sd34336;
+        sine = -16'sd1608;
       end
       8'd255: begin
         cosine = 16'sd32757;
-        sum = 17'sd31953;
-        difference = 17'sd33561;
+        sine = -16'sd804;
       end
       default: begin
         cosine = 16'sd0;
-        sum = 17'sd0;
-        difference = 17'sd0;
+        sine = 16'sd0;
       end
     endcase
   end

@@ -31,38 +31,127 @@ module obs_products (
 );
 
   localparam logic [10:0] LAST_BEAT = 11'd2047;
+  localparam logic [10:0] SCALE_START = 11'd6;
   localparam logic [7:0]  LAST_ROW = 8'd255;
 
+  // encode bits [2j+1 : 2j-1] as a Booth digit {negative, single, double}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    logic negative;
+    logic single;
+    logic double;
+    negative = bits[2];
+    single = bits[1] ^ bits[0];
+    double = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    return {negative, single, double};
+  endfunction
+
+  // encode a 16-bit part in eight radix-4 digits
+  function automatic logic [7:0][2:0] booth_digits(input logic [15:0] part);
+    logic [16:0] extended;
+    logic [7:0][2:0] digits;
+    extended = {part, 1'b0};
+    for (int digit = 0; digit < 8; digit++) begin
+      digits[digit] = booth_digit(extended[2 * digit +: 3]);
+    end
+    return digits;
+  endfunction
+
+  // select the partial product of one digit, inverted when the digit is negative
+  // The +1 that completes the negation is added in the negation row.
+  function automatic logic [31:0] partial_row(input logic [2:0] digit, input logic [31:0] multiplicand);
+    logic [31:0] magnitude;
+    magnitude = ({32{digit[1]}} & multiplicand) | ({32{digit[0]}} & {multiplicand[30:0], 1'b0});
+    return {32{digit[2]}} ^ magnitude;
+  endfunction
+
+  // add three rows in carry-save form, giving {carry, sum}
+  function automatic logic [1:0][31:0] compress(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c);
+    logic [31:0] sum;
+    logic [31:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  // reduce nine rows to two
+  function automatic logic [1:0][31:0] reduce_nine(input logic [8:0][31:0] rows);
+    logic [1:0][31:0] first;
+    logic [1:0][31:0] second;
+    logic [1:0][31:0] third;
+    logic [1:0][31:0] fourth;
+    logic [1:0][31:0] fifth;
+    logic [1:0][31:0] sixth;
+    first = compress(rows[0], rows[1], rows[2]);
+    second = compress(rows[3], rows[4], rows[5]);
+    third = compress(rows[6], rows[7], rows[8]);
+    fourth = compress(first[0], first[1], second[0]);
+    fifth = compress(second[1], third[0], third[1]);
+    sixth = compress(fourth[0], fourth[1], fifth[0]);
+    return compress(sixth[0], sixth[1], fifth[1]);
+  endfunction
+
+  // place the negation bit of digit j in bit 2j
+  function automatic logic [15:0] negation_bits(input logic [7:0][2:0] digits);
+    return {1'b0, digits[7][2], 1'b0, digits[6][2], 1'b0, digits[5][2], 1'b0, digits[4][2],
+            1'b0, digits[3][2], 1'b0, digits[2][2], 1'b0, digits[1][2], 1'b0, digits[0][2]};
+  endfunction
+
   // issue reference reads
-  // Index m takes four beats. Band 0 is read in beat 0 and band 1 in beat 2,
-  // and each sample is then squared one part a beat.
-  logic        running;
-  logic [10:0] beat_count;
+  // Index m takes four beats of each count, band 0 in beat 0 and band 1 in
+  // beat 2. Square reads follow square_count and scale reads scale_count,
+  // which runs seven beats behind, so the two take turns on the SRAM. With
+  // this distance band 0 returns for scaling in the cycle in which the band 1
+  // magnitude of its index is ready.
+  logic        squaring;
+  logic [10:0] square_count;
+  logic        scaling;
+  logic [10:0] scale_count;
+  logic        square_read;
+  logic        scale_read;
   logic        read;
+  logic        read_scale;
   logic [7:0]  read_row;
   logic [1:0]  read_slot;
 
+  assign square_read = squaring & ~square_count[0];
+  assign scale_read = scaling & ~scale_count[0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      running <= 1'b0;
-      beat_count <= '0;
+      squaring <= 1'b0;
+      square_count <= '0;
+      scaling <= 1'b0;
+      scale_count <= '0;
       read <= 1'b0;
+      read_scale <= 1'b0;
       read_row <= '0;
       read_slot <= '0;
     end else begin
       if (start) begin
-        running <= 1'b1;
-      end else if (beat_count == LAST_BEAT) begin
-        running <= 1'b0;
+        squaring <= 1'b1;
+      end else if (square_count == LAST_BEAT) begin
+        squaring <= 1'b0;
       end
-      if (running) begin
-        beat_count <= beat_count + 11'd1;
+      if (squaring) begin
+        square_count <= square_count + 11'd1;
       end
-      read <= running & ~beat_count[0];
-      if (running & ~beat_count[0]) begin
-        read_row <= {beat_count[1], beat_count[10:4]};
-        read_slot <= beat_count[3:2];
-      end else if (~running) begin
+      if (squaring & (square_count == SCALE_START)) begin
+        scaling <= 1'b1;
+      end else if (scale_count == LAST_BEAT) begin
+        scaling <= 1'b0;
+      end
+      if (scaling) begin
+        scale_count <= scale_count + 11'd1;
+      end
+      read <= square_read | scale_read;
+      read_scale <= scale_read;
+      if (square_read) begin
+        read_row <= {square_count[1], square_count[10:4]};
+        read_slot <= square_count[3:2];
+      end else if (scale_read) begin
+        read_row <= {scale_count[1], scale_count[10:4]};
+        read_slot <= scale_count[3:2];
+      end else begin
         read_row <= '0;
         read_slot <= '0;
       end
@@ -74,241 +163,285 @@ module obs_products (
   assign reference_addr = read_row;
   assign reference_wdata = '0;
 
-  // follow the beat to the read data
-  logic       request_valid;
-  logic [1:0] request_beat;
-  logic       data_valid;
-  logic [1:0] data_beat;
-  logic [1:0] data_slot;
+  // follow the reads to the data
+  logic        data_valid;
+  logic        data_scale;
+  logic        data_band;
+  logic [1:0]  data_slot;
+  logic [31:0] data_sample;
+  logic        square_data;
+  logic        scale_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      request_valid <= 1'b0;
-      request_beat <= '0;
       data_valid <= 1'b0;
-      data_beat <= '0;
+      data_scale <= 1'b0;
+      data_band <= 1'b0;
       data_slot <= '0;
     end else begin
-      request_valid <= running;
-      request_beat <= beat_count[1:0];
-      data_valid <= request_valid;
-      data_beat <= request_beat;
+      data_valid <= read;
+      data_scale <= read_scale;
+      data_band <= read_row[7];
       data_slot <= read_slot;
     end
   end
 
-  // select the sample, held for two beats
-  logic        x_valid;
-  logic [1:0]  x_beat;
-  logic [31:0] x;
+  assign data_sample = reference_rdata[32 * data_slot +: 32];
+  assign square_data = data_valid & ~data_scale;
+  assign scale_data = data_valid & data_scale;
+
+  // encode the part to square
+  // The I part is taken from the read data and the Q part a cycle later from
+  // the held copy.
+  logic            square_later;
+  logic [15:0]     square_held;
+  logic [15:0]     square_source;
+  logic            digit_valid;
+  logic            digit_second;
+  logic            digit_band;
+  logic [15:0]     digit_part;
+  logic [7:0][2:0] digit_booth;
+
+  assign square_source = square_data ? data_sample[31:16] : square_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      x_valid <= 1'b0;
-      x_beat <= '0;
-      x <= '0;
+      square_later <= 1'b0;
+      square_held <= '0;
+      digit_valid <= 1'b0;
+      digit_second <= 1'b0;
+      digit_band <= 1'b0;
+      digit_part <= '0;
+      digit_booth <= '0;
     end else begin
-      x_valid <= data_valid;
-      x_beat <= data_beat;
-      if (data_valid & ~data_beat[0]) begin
-        case (data_slot)
-          2'd0: x <= reference_rdata[31:0];
-          2'd1: x <= reference_rdata[63:32];
-          2'd2: x <= reference_rdata[95:64];
-          default: x <= reference_rdata[127:96];
-        endcase
+      square_later <= square_data;
+      if (square_data) begin
+        square_held <= data_sample[15:0];
+        digit_band <= data_band;
       end
+      digit_valid <= square_data | square_later;
+      digit_second <= square_later;
+      digit_part <= square_source;
+      digit_booth <= booth_digits(square_source);
     end
   end
 
-  // keep both samples of the index for scaling
-  logic [31:0] x0_keep;
-  logic [31:0] x1_keep;
+  // reduce the square rows
+  // The I square carries the rounding constant 2^14, which meets the
+  // negation bit of digit 7 in bit 14, so bits 15 and 14 take their sum.
+  logic             square_first;
+  logic [31:0]      square_multiplicand;
+  logic [15:0]      square_negation;
+  logic [8:0][31:0] square_rows;
+  logic [1:0][31:0] square_reduced;
+  logic             square_valid;
+  logic             square_second;
+  logic             square_band;
+  logic [31:0]      square_sum;
+  logic [31:0]      square_carry;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      x0_keep <= '0;
-      x1_keep <= '0;
-    end else begin
-      if (x_valid & (x_beat == 2'd1)) begin
-        x0_keep <= x;
-      end
-      if (x_valid & (x_beat == 2'd3)) begin
-        x1_keep <= x;
-      end
-    end
+  assign square_first = ~digit_second;
+  assign square_multiplicand = {{16{digit_part[15]}}, digit_part};
+  assign square_negation = negation_bits(digit_booth);
+  assign square_rows[8] = {16'd0, square_negation[14] & square_first, square_negation[14] ^ square_first,
+                           square_negation[13:0]};
+
+  for (genvar digit = 0; digit < 8; digit++) begin : g_square_row
+    assign square_rows[digit] = partial_row(digit_booth[digit], square_multiplicand) << (2 * digit);
   end
 
-  // partial squares of one part
-  // The part is multiplied by its signed high byte and its unsigned low
-  // byte, and the two partial products are added in the next stage.
-  logic signed [15:0] part;
-  logic signed [7:0]  part_high;
-  logic signed [8:0]  part_low;
-  logic               square_valid;
-  logic [1:0]         square_beat;
-  logic signed [23:0] square_high;
-  logic signed [23:0] square_low;
-
-  assign part = x_beat[0] ? x[15:0] : x[31:16];
-  assign part_high = part[15:8];
-  assign part_low = {1'b0, part[7:0]};
+  assign square_reduced = reduce_nine(square_rows);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       square_valid <= 1'b0;
-      square_beat <= '0;
-      square_high <= '0;
-      square_low <= '0;
+      square_second <= 1'b0;
+      square_band <= 1'b0;
+      square_sum <= '0;
+      square_carry <= '0;
     end else begin
-      square_valid <= x_valid;
-      square_beat <= x_beat;
-      square_high <= part * part_high;
-      square_low <= part * part_low;
+      square_valid <= digit_valid;
+      square_second <= digit_second;
+      square_band <= digit_band;
+      square_sum <= square_reduced[0];
+      square_carry <= square_reduced[1];
+    end
+  end
+
+  // add the square rows
+  logic        value_valid;
+  logic        value_second;
+  logic        value_band;
+  logic [31:0] square_value;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      value_valid <= 1'b0;
+      value_second <= 1'b0;
+      value_band <= 1'b0;
+      square_value <= '0;
+    end else begin
+      value_valid <= square_valid;
+      value_second <= square_second;
+      value_band <= square_band;
+      square_value <= square_sum + square_carry;
     end
   end
 
   // scaled magnitude, limited to 16 bits
-  // The I square waits a beat for the Q square. Only (-32768, -32768)
+  // The I square waits a cycle for the Q square. Only (-32768, -32768)
   // reaches the limit.
-  logic [31:0] square_full;
   logic [31:0] first_square;
   logic [31:0] magnitude_sum;
   logic        magnitude_valid;
-  logic [1:0]  magnitude_beat;
+  logic        magnitude_band;
   logic [15:0] magnitude;
+  logic [15:0] magnitude0;
 
-  assign square_full = {square_high, 8'd0} + {{8{square_low[23]}}, square_low};
-  assign magnitude_sum = first_square + {square_high, 8'd0} + {{8{square_low[23]}}, square_low} + 32'd16384;
+  assign magnitude_sum = first_square + square_value;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       first_square <= '0;
       magnitude_valid <= 1'b0;
-      magnitude_beat <= '0;
+      magnitude_band <= 1'b0;
       magnitude <= '0;
+      magnitude0 <= '0;
     end else begin
-      magnitude_valid <= square_valid;
-      magnitude_beat <= square_beat;
-      if (~square_beat[0]) begin
-        first_square <= square_full;
-      end else begin
+      magnitude_valid <= value_valid & value_second;
+      magnitude_band <= value_band;
+      if (value_valid & ~value_second) begin
+        first_square <= square_value;
+      end
+      if (value_valid & value_second) begin
         magnitude <= magnitude_sum[31] ? 16'hFFFF : magnitude_sum[30:15];
+      end
+      if (magnitude_valid & ~magnitude_band) begin
+        magnitude0 <= magnitude;
       end
     end
   end
 
-  // scaling operands
-  // Band 0 is scaled once the magnitude of band 1 is known, then band 1 two
-  // beats later with the magnitudes swapped. Each part takes one beat, and
-  // the Q part waits in the spare register.
-  logic [15:0] magnitude0;
-  logic        operand_load;
-  logic        operand_valid;
-  logic [1:0]  operand_step;
-  logic [15:0] operand_part;
-  logic [15:0] operand_spare;
-  logic [15:0] operand_self;
-  logic [15:0] operand_cross;
+  // encode the part to scale and pick its magnitudes
+  // Band 0 takes its own magnitude as self and band 1's as cross, and band 1
+  // two cycles later the same pair swapped.
+  logic            scale_later;
+  logic [15:0]     scale_held;
+  logic [15:0]     scale_source;
+  logic            operand_valid;
+  logic            operand_second;
+  logic            operand_band;
+  logic [7:0][2:0] operand_booth;
+  logic [15:0]     operand_self;
+  logic [15:0]     operand_cross;
 
-  assign operand_load = magnitude_valid & (magnitude_beat == 2'd3);
+  assign scale_source = scale_data ? data_sample[31:16] : scale_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      magnitude0 <= '0;
+      scale_later <= 1'b0;
+      scale_held <= '0;
       operand_valid <= 1'b0;
-      operand_step <= '0;
-      operand_part <= '0;
-      operand_spare <= '0;
+      operand_second <= 1'b0;
+      operand_band <= 1'b0;
+      operand_booth <= '0;
       operand_self <= '0;
       operand_cross <= '0;
     end else begin
-      if (magnitude_valid & (magnitude_beat == 2'd1)) begin
-        magnitude0 <= magnitude;
+      scale_later <= scale_data;
+      if (scale_data) begin
+        scale_held <= data_sample[15:0];
+        operand_band <= data_band;
       end
-      operand_valid <= operand_load | (operand_valid & (operand_step != 2'd3));
-      if (operand_load) begin
-        operand_step <= 2'd0;
-        operand_part <= x0_keep[31:16];
-        operand_spare <= x0_keep[15:0];
+      operand_valid <= scale_data | scale_later;
+      operand_second <= scale_later;
+      operand_booth <= booth_digits(scale_source);
+      if (scale_data & ~data_band) begin
         operand_self <= magnitude0;
         operand_cross <= magnitude;
-      end else begin
-        operand_step <= operand_step + 2'd1;
-        if (operand_step == 2'd1) begin
-          operand_part <= x1_keep[31:16];
-          operand_spare <= x1_keep[15:0];
-          operand_self <= operand_cross;
-          operand_cross <= operand_self;
-        end else begin
-          operand_part <= operand_spare;
-        end
+      end else if (scale_data) begin
+        operand_self <= operand_cross;
+        operand_cross <= operand_self;
       end
     end
   end
 
-  // partial scaled products
-  // Each magnitude is split into its high and low byte, both unsigned.
-  logic signed [15:0] scale_part;
-  logic signed [8:0]  self_high;
-  logic signed [8:0]  self_low;
-  logic signed [8:0]  cross_high;
-  logic signed [8:0]  cross_low;
-  logic               partial_valid;
-  logic [1:0]         partial_step;
-  logic signed [23:0] self_partial_high;
-  logic signed [23:0] self_partial_low;
-  logic signed [23:0] cross_partial_high;
-  logic signed [23:0] cross_partial_low;
+  // reduce the scaled rows
+  // The rounding constant 2^15 fills the free odd bit of the negation row.
+  logic [31:0]      self_multiplicand;
+  logic [31:0]      cross_multiplicand;
+  logic [8:0][31:0] self_rows;
+  logic [8:0][31:0] cross_rows;
+  logic [1:0][31:0] self_reduced;
+  logic [1:0][31:0] cross_reduced;
+  logic             scaled_valid;
+  logic             scaled_second;
+  logic             scaled_band;
+  logic [31:0]      self_sum;
+  logic [31:0]      self_carry;
+  logic [31:0]      cross_sum;
+  logic [31:0]      cross_carry;
 
-  assign scale_part = operand_part;
-  assign self_high = {1'b0, operand_self[15:8]};
-  assign self_low = {1'b0, operand_self[7:0]};
-  assign cross_high = {1'b0, operand_cross[15:8]};
-  assign cross_low = {1'b0, operand_cross[7:0]};
+  assign self_multiplicand = {16'd0, operand_self};
+  assign cross_multiplicand = {16'd0, operand_cross};
+  assign self_rows[8] = {16'd0, negation_bits(operand_booth) | 16'h8000};
+  assign cross_rows[8] = {16'd0, negation_bits(operand_booth) | 16'h8000};
+
+  for (genvar digit = 0; digit < 8; digit++) begin : g_scale_row
+    assign self_rows[digit] = partial_row(operand_booth[digit], self_multiplicand) << (2 * digit);
+    assign cross_rows[digit] = partial_row(operand_booth[digit], cross_multiplicand) << (2 * digit);
+  end
+
+  assign self_reduced = reduce_nine(self_rows);
+  assign cross_reduced = reduce_nine(cross_rows);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      partial_valid <= 1'b0;
-      partial_step <= '0;
-      self_partial_high <= '0;
-      self_partial_low <= '0;
-      cross_partial_high <= '0;
-      cross_partial_low <= '0;
+      scaled_valid <= 1'b0;
+      scaled_second <= 1'b0;
+      scaled_band <= 1'b0;
+      self_sum <= '0;
+      self_carry <= '0;
+      cross_sum <= '0;
+      cross_carry <= '0;
     end else begin
-      partial_valid <= operand_valid;
-      partial_step <= operand_step;
-      self_partial_high <= scale_part * self_high;
-      self_partial_low <= scale_part * self_low;
-      cross_partial_high <= scale_part * cross_high;
-      cross_partial_low <= scale_part * cross_low;
+      scaled_valid <= operand_valid;
+      scaled_second <= operand_second;
+      scaled_band <= operand_band;
+      self_sum <= self_reduced[0];
+      self_carry <= self_reduced[1];
+      cross_sum <= cross_reduced[0];
+      cross_carry <= cross_reduced[1];
     end
   end
 
-  // add the partial products and round by 16 bits
+  // add the scaled rows and keep bits 31 to 16
   // With a magnitude below 2^16 the rounded result always fits in 16 bits,
   // so no saturation is needed.
-  logic [31:0] self_sum;
-  logic [31:0] cross_sum;
+  logic [31:0] self_total;
+  logic [31:0] cross_total;
   logic        result_valid;
-  logic [1:0]  result_step;
+  logic        result_second;
+  logic        result_band;
   logic [15:0] result_self;
   logic [15:0] result_cross;
 
-  assign self_sum = {self_partial_high, 8'd0} + {{8{self_partial_low[23]}}, self_partial_low} + 32'd32768;
-  assign cross_sum = {cross_partial_high, 8'd0} + {{8{cross_partial_low[23]}}, cross_partial_low} + 32'd32768;
+  assign self_total = self_sum + self_carry;
+  assign cross_total = cross_sum + cross_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       result_valid <= 1'b0;
-      result_step <= '0;
+      result_second <= 1'b0;
+      result_band <= 1'b0;
       result_self <= '0;
       result_cross <= '0;
     end else begin
-      result_valid <= partial_valid;
-      result_step <= partial_step;
-      result_self <= self_sum[31:16];
-      result_cross <= cross_sum[31:16];
+      result_valid <= scaled_valid;
+      result_second <= scaled_second;
+      result_band <= scaled_band;
+      result_self <= self_total[31:16];
+      result_cross <= cross_total[31:16];
     end
   end
 
@@ -320,8 +453,8 @@ module obs_products (
   logic [31:0] sample_self;
   logic [31:0] sample_cross;
 
-  assign sample_done = result_valid & result_step[0];
-  assign sample_band = result_step[1];
+  assign sample_done = result_valid & result_second;
+  assign sample_band = result_band;
   assign sample_self = {self_i, result_self};
   assign sample_cross = {cross_i, result_cross};
 
@@ -329,7 +462,7 @@ module obs_products (
     if (rst) begin
       self_i <= '0;
       cross_i <= '0;
-    end else if (result_valid & ~result_step[0]) begin
+    end else if (result_valid & ~result_second) begin
       self_i <= result_self;
       cross_i <= result_cross;
     end
@@ -337,7 +470,7 @@ module obs_products (
 
   // product rows
   // Band 0 gathers its rows in the write data registers and band 1 aside.
-  // The band 1 row is written two beats after the band 0 row, before band 0
+  // The band 1 row is written two cycles after the band 0 row, before band 0
   // starts its next row.
   logic [8:0]   output_index;
   logic         product_write;
