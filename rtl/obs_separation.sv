@@ -62,14 +62,12 @@ module obs_separation
   logic [11:0] step;
   logic [6:0]  row;
   logic [1:0]  slot;
-  logic [1:0]  tap;
   logic        cross_step;
   logic        advance;
 
   // Each sample takes eight steps, a linear and a cross product per tap.
   assign row = step[11:5];
   assign slot = step[4:3];
-  assign tap = step[2:1];
   assign cross_step = step[0];
 
   // Lag of the running band
@@ -248,18 +246,47 @@ module obs_separation
 
   // Operand select
   // Tap d of sample 4r + s is slot s - d of row r, or slot s - d + 4 of
-  // row r - 1. Row -1 is zero.
+  // row r - 1. Row -1 is zero. The select for the step in the sequencer is
+  // decoded one cycle ahead, one bit per bank word, so the operand stage
+  // only gates and merges the sixteen words.
+  logic [11:0]  select_step;
+  logic [6:0]   select_row;
   logic [2:0]   tap_window;
   logic         tap_bank;
   logic         tap_zero;
-  logic [127:0] tap_row;
+  logic [3:0]   tap_source;
+  logic [15:0]  sample_select;
+  logic [127:0] row_bank [4];
   logic [31:0]  sample_word;
 
-  assign tap_window = {1'b1, slot} - {1'b0, tap};
-  assign tap_bank = tap_window[2] ? row[0] : ~row[0];
-  assign tap_zero = ~tap_window[2] & (row == 7'd0);
-  assign tap_row = cross_step ? cross_bank[tap_bank] : reference_bank[tap_bank];
-  assign sample_word = tap_zero ? 32'd0 : tap_row[32*tap_window[1:0] +: 32];
+  assign select_step = (state == RUN) ? step + 12'd1 : 12'd0;
+  assign select_row = select_step[11:5];
+  assign tap_window = {1'b1, select_step[4:3]} - {1'b0, select_step[2:1]};
+  assign tap_bank = tap_window[2] ? select_row[0] : ~select_row[0];
+  assign tap_zero = ~tap_window[2] & (select_row == 7'd0);
+  assign tap_source = {select_step[0], tap_bank, tap_window[1:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sample_select <= '0;
+    end else if ((state != RUN) | advance) begin
+      sample_select <= tap_zero ? 16'd0 : 16'd1 << tap_source;
+    end
+  end
+
+  assign row_bank[0] = reference_bank[0];
+  assign row_bank[1] = reference_bank[1];
+  assign row_bank[2] = cross_bank[0];
+  assign row_bank[3] = cross_bank[1];
+
+  always_comb begin
+    sample_word = '0;
+    for (int source = 0; source < 16; source++) begin
+      if (sample_select[source]) begin
+        sample_word = sample_word | row_bank[source / 4][32 * (source % 4) +: 32];
+      end
+    end
+  end
 
   // Coefficient select
   // The raw word for the step in the sequencer is picked one cycle ahead, so
@@ -337,18 +364,20 @@ module obs_separation
   end
 
   // Product, two stages
-  logic               partial_valid;
-  logic               partial_first;
-  logic               partial_last;
-  logic               partial_cross;
-  logic               partial_band;
-  logic               product_valid;
-  logic               product_first;
-  logic               product_last;
-  logic               product_cross;
-  logic               product_band;
-  logic signed [32:0] product_i;
-  logic signed [32:0] product_q;
+  logic        partial_valid;
+  logic        partial_first;
+  logic        partial_last;
+  logic        partial_cross;
+  logic        partial_band;
+  logic        pair_valid;
+  logic        pair_first;
+  logic        pair_last;
+  logic        pair_cross;
+  logic        pair_band;
+  logic [35:0] product_i_sum;
+  logic [35:0] product_i_carry;
+  logic [35:0] product_q_sum;
+  logic [35:0] product_q_carry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -357,22 +386,22 @@ module obs_separation
       partial_last <= 1'b0;
       partial_cross <= 1'b0;
       partial_band <= 1'b0;
-      product_valid <= 1'b0;
-      product_first <= 1'b0;
-      product_last <= 1'b0;
-      product_cross <= 1'b0;
-      product_band <= 1'b0;
+      pair_valid <= 1'b0;
+      pair_first <= 1'b0;
+      pair_last <= 1'b0;
+      pair_cross <= 1'b0;
+      pair_band <= 1'b0;
     end else if (advance) begin
       partial_valid <= op_valid;
       partial_first <= op_first;
       partial_last <= op_last;
       partial_cross <= op_cross;
       partial_band <= op_band;
-      product_valid <= partial_valid;
-      product_first <= partial_first;
-      product_last <= partial_last;
-      product_cross <= partial_cross;
-      product_band <= partial_band;
+      pair_valid <= partial_valid;
+      pair_first <= partial_first;
+      pair_last <= partial_last;
+      pair_cross <= partial_cross;
+      pair_band <= partial_band;
     end
   end
 
@@ -384,49 +413,129 @@ module obs_separation
     .coef_q(op_coef[15:0]),
     .sample_i(op_sample[31:16]),
     .sample_q(op_sample[15:0]),
-    .product_i(product_i),
-    .product_q(product_q)
+    .product_i_sum(product_i_sum),
+    .product_i_carry(product_i_carry),
+    .product_q_sum(product_q_sum),
+    .product_q_carry(product_q_carry)
   );
 
-  // Accumulate
-  // The linear sum starts from v << 12 and takes off every product, linear
-  // and cross, so it ends as e - imd without a separate subtract stage.
-  logic                       acc_valid;
-  logic                       acc_band;
-  logic signed [LIN_BITS-1:0] lin_i;
-  logic signed [LIN_BITS-1:0] lin_q;
-  logic signed [IMD_BITS-1:0] imd_i;
-  logic signed [IMD_BITS-1:0] imd_q;
-  logic signed [LIN_BITS-1:0] lin_i_base;
-  logic signed [LIN_BITS-1:0] lin_q_base;
-  logic signed [IMD_BITS-1:0] imd_i_base;
-  logic signed [IMD_BITS-1:0] imd_q_base;
-  logic signed [IMD_BITS-1:0] imd_i_term;
-  logic signed [IMD_BITS-1:0] imd_q_term;
+  // Accumulate in carry-save form
+  // Each step adds its product pair to the sum pairs through two levels of
+  // 3:2 compressors, and the first step of a sample restarts them. The
+  // linear pair starts from v << 12 and takes off every product, linear and
+  // cross, as ~sum + ~carry + 2, so it ends as e - imd without a separate
+  // subtract. The two free low bits of the new carry vectors add the 2.
+  function automatic logic [71:0] compress(input logic [35:0] x, input logic [35:0] y, input logic [35:0] z);
+    logic [35:0] sum;
+    logic [35:0] carry;
 
-  assign lin_i_base = product_first ? LIN_BITS'($signed({op_observation[31:16], 12'd0})) : lin_i;
-  assign lin_q_base = product_first ? LIN_BITS'($signed({op_observation[15:0], 12'd0})) : lin_q;
-  assign imd_i_base = product_first ? '0 : imd_i;
-  assign imd_q_base = product_first ? '0 : imd_q;
-  assign imd_i_term = product_cross ? IMD_BITS'(product_i) : '0;
-  assign imd_q_term = product_cross ? IMD_BITS'(product_q) : '0;
+    sum = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, sum};
+  endfunction
+
+  logic        acc_valid;
+  logic        acc_last;
+  logic        acc_band;
+  logic [35:0] lin_i_pair [2];
+  logic [35:0] lin_q_pair [2];
+  logic [35:0] imd_i_pair [2];
+  logic [35:0] imd_q_pair [2];
+  logic [35:0] lin_i_next [2];
+  logic [35:0] lin_q_next [2];
+  logic [35:0] imd_i_next [2];
+  logic [35:0] imd_q_next [2];
+
+  // linear pairs
+  always_comb begin
+    logic [35:0] base [2];
+    logic [35:0] level [2];
+    logic [35:0] carry;
+
+    base[0] = pair_first ? 36'($signed({op_observation[31:16], 12'd0})) : lin_i_pair[0];
+    base[1] = pair_first ? 36'd0 : lin_i_pair[1];
+    {level[1], level[0]} = compress(base[0], base[1], ~product_i_sum);
+    {carry, lin_i_next[0]} = compress(level[0], level[1] | 36'd1, ~product_i_carry);
+    lin_i_next[1] = carry | 36'd1;
+
+    base[0] = pair_first ? 36'($signed({op_observation[15:0], 12'd0})) : lin_q_pair[0];
+    base[1] = pair_first ? 36'd0 : lin_q_pair[1];
+    {level[1], level[0]} = compress(base[0], base[1], ~product_q_sum);
+    {carry, lin_q_next[0]} = compress(level[0], level[1] | 36'd1, ~product_q_carry);
+    lin_q_next[1] = carry | 36'd1;
+  end
+
+  // cross pairs, which take only the cross products
+  always_comb begin
+    logic [35:0] base [2];
+    logic [35:0] term [2];
+    logic [35:0] level [2];
+
+    base[0] = pair_first ? 36'd0 : imd_i_pair[0];
+    base[1] = pair_first ? 36'd0 : imd_i_pair[1];
+    term[0] = pair_cross ? product_i_sum : 36'd0;
+    term[1] = pair_cross ? product_i_carry : 36'd0;
+    {level[1], level[0]} = compress(base[0], base[1], term[0]);
+    {imd_i_next[1], imd_i_next[0]} = compress(level[0], level[1], term[1]);
+
+    base[0] = pair_first ? 36'd0 : imd_q_pair[0];
+    base[1] = pair_first ? 36'd0 : imd_q_pair[1];
+    term[0] = pair_cross ? product_q_sum : 36'd0;
+    term[1] = pair_cross ? product_q_carry : 36'd0;
+    {level[1], level[0]} = compress(base[0], base[1], term[0]);
+    {imd_q_next[1], imd_q_next[0]} = compress(level[0], level[1], term[1]);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       acc_valid <= 1'b0;
+      acc_last <= 1'b0;
       acc_band <= 1'b0;
+      for (int part = 0; part < 2; part++) begin
+        lin_i_pair[part] <= '0;
+        lin_q_pair[part] <= '0;
+        imd_i_pair[part] <= '0;
+        imd_q_pair[part] <= '0;
+      end
+    end else if (advance) begin
+      acc_valid <= pair_valid;
+      acc_last <= pair_last;
+      acc_band <= pair_band;
+      if (pair_valid) begin
+        for (int part = 0; part < 2; part++) begin
+          lin_i_pair[part] <= lin_i_next[part];
+          lin_q_pair[part] <= lin_q_next[part];
+          imd_i_pair[part] <= imd_i_next[part];
+          imd_q_pair[part] <= imd_q_next[part];
+        end
+      end
+    end
+  end
+
+  // Resolve the sums of a finished sample
+  logic                       sum_valid;
+  logic                       sum_band;
+  logic signed [LIN_BITS-1:0] lin_i;
+  logic signed [LIN_BITS-1:0] lin_q;
+  logic signed [IMD_BITS-1:0] imd_i;
+  logic signed [IMD_BITS-1:0] imd_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_valid <= 1'b0;
+      sum_band <= 1'b0;
       lin_i <= '0;
       lin_q <= '0;
       imd_i <= '0;
       imd_q <= '0;
     end else if (advance) begin
-      acc_valid <= product_valid & product_last;
-      acc_band <= product_band;
-      if (product_valid) begin
-        lin_i <= lin_i_base - LIN_BITS'(product_i);
-        lin_q <= lin_q_base - LIN_BITS'(product_q);
-        imd_i <= imd_i_base + imd_i_term;
-        imd_q <= imd_q_base + imd_q_term;
+      sum_valid <= acc_valid & acc_last;
+      sum_band <= acc_band;
+      if (acc_valid & acc_last) begin
+        lin_i <= lin_i_pair[0] + lin_i_pair[1];
+        lin_q <= lin_q_pair[0] + lin_q_pair[1];
+        imd_i <= imd_i_pair[0][IMD_BITS-1:0] + imd_i_pair[1][IMD_BITS-1:0];
+        imd_q <= imd_q_pair[0][IMD_BITS-1:0] + imd_q_pair[1][IMD_BITS-1:0];
       end
     end
   end
@@ -449,11 +558,11 @@ module obs_separation
   logic ready0;
   logic ready1;
 
-  assign push0 = acc_valid & ~acc_band;
-  assign push1 = acc_valid & acc_band;
+  assign push0 = sum_valid & ~sum_band;
+  assign push1 = sum_valid & sum_band;
 
   // stall everything while the finished sample cannot enter its stream
-  assign advance = ~acc_valid | (acc_band ? ready1 : ready0);
+  assign advance = ~sum_valid | (sum_band ? ready1 : ready0);
 
   obs_skid #(
     .WIDTH(128)
@@ -482,6 +591,6 @@ module obs_separation
   );
 
   // finish once band 1's last sample has left its skid buffer
-  assign done = (state == DRAIN) & ~op_valid & ~partial_valid & ~product_valid & ~acc_valid & ~err1_valid;
+  assign done = (state == DRAIN) & ~op_valid & ~partial_valid & ~pair_valid & ~acc_valid & ~sum_valid & ~err1_valid;
 
 endmodule

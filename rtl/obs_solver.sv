@@ -42,7 +42,10 @@ module obs_solver
   // accumulator's order. It holds A[j][k] after the load and L[k][j] once
   // column j is factored. The diagonal row of column j then holds R_j in bits
   // 16:0 and e_j in bits 36:32. Rows 78 to 89 hold w, then z, then c, each
-  // overwritten in place.
+  // overwritten in place. The diagonal row of column j + 1 is 12 - j rows
+  // after that of column j, so pivot_row and recip_row step with column and
+  // row instead of a table lookup, which would sit in the counters'
+  // next-state logic.
   localparam logic [6:0] VECTOR_ROW = 7'd78;
   localparam logic [7:0] BAND_ROWS = 8'd90;
   localparam logic [3:0] LAST = 4'd11;
@@ -96,23 +99,6 @@ module obs_solver
     READ_SCALE
   } read_t;
 
-  function automatic logic [6:0] diagonal_row(input logic [3:0] column_index);
-    case (column_index)
-      4'd0: diagonal_row = 7'd0;
-      4'd1: diagonal_row = 7'd12;
-      4'd2: diagonal_row = 7'd23;
-      4'd3: diagonal_row = 7'd33;
-      4'd4: diagonal_row = 7'd42;
-      4'd5: diagonal_row = 7'd50;
-      4'd6: diagonal_row = 7'd57;
-      4'd7: diagonal_row = 7'd63;
-      4'd8: diagonal_row = 7'd68;
-      4'd9: diagonal_row = 7'd72;
-      4'd10: diagonal_row = 7'd75;
-      default: diagonal_row = 7'd77;
-    endcase
-  endfunction
-
   function automatic logic [6:0] bit_length(input logic [63:0] value);
     bit_length = '0;
     for (int bit_index = 0; bit_index < 64; bit_index++) begin
@@ -137,6 +123,9 @@ module obs_solver
   logic [3:0]  partner;
   logic        part;
   logic [6:0]  column_row;
+  logic [6:0]  pivot_row;
+  logic [6:0]  recip_row;
+  logic [6:0]  column_end;
   logic [4:0]  column_shift [12];
   logic [5:0]  common_shift;
 
@@ -155,8 +144,17 @@ module obs_solver
   logic [6:0]  read2_shift;
   logic        read3_valid;
   read_t       read3_kind;
+  logic        read3_part;
   logic [3:0]  read3_column;
+  logic [6:0]  read3_entry;
+  logic [6:0]  read3_shift;
+  logic        read4_valid;
+  read_t       read4_kind;
+  logic [3:0]  read4_column;
+  logic [4:0]  read4_shift;
   logic [6:0]  length;
+  logic        needed_valid;
+  logic [7:0]  needed;
 
   // Working read pipeline
   logic        tag1_valid;
@@ -202,13 +200,17 @@ module obs_solver
   logic        scale1_coef;
   logic        scale1_part;
   logic [6:0]  scale1_index;
+  logic        scale2_valid;
   logic        scale2_coef;
   logic        scale2_part;
   logic [6:0]  scale2_index;
+  logic        scale3_coef;
+  logic        scale3_part;
+  logic [6:0]  scale3_index;
   logic [15:0] scale_held;
   logic        scale_write;
 
-  assign scale_write = scale_valid & ~scale2_coef & scale2_part;
+  assign scale_write = scale_valid & ~scale3_coef & scale3_part;
 
   // Dot product issue
   // A beat that ends a dot product waits until four cycles have passed since
@@ -232,8 +234,8 @@ module obs_solver
 
   always_comb begin
     case (mode)
-      MODE_PIVOT: init_row = diagonal_row(column);
-      MODE_COLUMN: init_row = diagonal_row(column) + 7'(row - column);
+      MODE_PIVOT: init_row = pivot_row;
+      MODE_COLUMN: init_row = pivot_row + 7'(row - column);
       default: init_row = VECTOR_ROW + 7'(row);
     endcase
   end
@@ -241,7 +243,7 @@ module obs_solver
   always_comb begin
     case (slot)
       SLOT_INIT: slot_row = init_row;
-      SLOT_RECIP: slot_row = diagonal_row(row);
+      SLOT_RECIP: slot_row = recip_row;
       SLOT_SECOND: slot_row = operand_b;
       default: slot_row = operand_a;
     endcase
@@ -261,7 +263,8 @@ module obs_solver
 
   // Accumulator reads of the load passes
   // Scaled entries are read twice, I part first, because one scaler serves
-  // both parts.
+  // both parts. A cross vector entry carries its own column shift, which
+  // sets the common shift.
   logic       read_now;
   read_t      read_kind;
   logic [6:0] read_shift;
@@ -279,15 +282,23 @@ module obs_solver
     read_entry = VECTOR_ROW + 7'(column);
     if (state == DIAGONAL) begin
       read_kind = READ_DIAGONAL;
-      read_entry = diagonal_row(column);
+      read_entry = pivot_row;
     end else if (state == MATRIX) begin
       read_entry = entry;
       read_shift = 7'(pair_shift);
       if (entry >= VECTOR_ROW) begin
         read_kind = READ_VECTOR;
+        read_shift = 7'(column_shift[column]);
       end
     end
   end
+
+  // Rows of column j and of row i in the upper triangle
+  logic [6:0] column_rows;
+  logic [6:0] row_rows;
+
+  assign column_rows = 7'(4'd12 - column);
+  assign row_rows = 7'(4'd12 - row);
 
   // Main sequence
   always_ff @(posedge clk) begin
@@ -296,7 +307,10 @@ module obs_solver
       mode <= MODE_PIVOT;
       band <= 1'b0;
       column <= '0;
+      pivot_row <= '0;
       row <= '0;
+      recip_row <= '0;
+      column_end <= '0;
       beat <= '0;
       beats <= '0;
       slot <= SLOT_INIT;
@@ -316,6 +330,7 @@ module obs_solver
           if (start) begin
             band <= 1'b0;
             column <= '0;
+            pivot_row <= '0;
             pivot0 <= 1'b0;
             pivot1 <= 1'b0;
             state <= DIAGONAL;
@@ -325,13 +340,14 @@ module obs_solver
         // Column shifts from the diagonal
         DIAGONAL: begin
           column <= column + 4'd1;
+          pivot_row <= pivot_row + column_rows;
           if (column == LAST) begin
             state <= DIAGONAL_DRAIN;
           end
         end
 
         DIAGONAL_DRAIN: begin
-          if (~read1_valid & ~read2_valid & ~read3_valid) begin
+          if (~read1_valid & ~read2_valid & ~read3_valid & ~read4_valid) begin
             entry <= '0;
             column <= '0;
             partner <= '0;
@@ -362,7 +378,7 @@ module obs_solver
         end
 
         MATRIX_DRAIN: begin
-          if (~read1_valid & ~read2_valid & ~read3_valid & ~scale1_valid & ~scale_valid) begin
+          if (~read1_valid & ~read2_valid & ~read3_valid & ~read4_valid & ~needed_valid & ~scale1_valid & ~scale2_valid & ~scale_valid) begin
             column <= '0;
             part <= 1'b0;
             state <= RIGHT_SIDE;
@@ -381,8 +397,9 @@ module obs_solver
         end
 
         RIGHT_SIDE_DRAIN: begin
-          if (~read1_valid & ~read2_valid & ~scale1_valid & ~scale_valid) begin
+          if (~read1_valid & ~read2_valid & ~read3_valid & ~scale1_valid & ~scale2_valid & ~scale_valid) begin
             column <= '0;
+            pivot_row <= '0;
             mode <= MODE_PIVOT;
             slot <= SLOT_INIT;
             beat <= '0;
@@ -428,6 +445,7 @@ module obs_solver
             if (column == LAST) begin
               mode <= MODE_FORWARD;
               row <= '0;
+              recip_row <= '0;
               beats <= '0;
               operand_a <= '0;
               operand_b <= VECTOR_ROW;
@@ -438,7 +456,8 @@ module obs_solver
               beats <= column;
               operand_a <= 7'(column);
               operand_b <= 7'(column) + 7'd1;
-              column_row <= diagonal_row(column) + 7'd1;
+              column_row <= pivot_row + 7'd1;
+              column_end <= pivot_row + 7'(LAST - column);
               state <= COLUMN;
             end
             slot <= SLOT_INIT;
@@ -484,8 +503,9 @@ module obs_solver
           if (product_valid & product_part) begin
             column_row <= column_row + 7'd1;
           end
-          if (scale_write & (scale2_index == diagonal_row(column) + 7'(LAST - column))) begin
+          if (scale_write & (scale3_index == column_end)) begin
             column <= column + 4'd1;
+            pivot_row <= pivot_row + column_rows;
             beats <= column + 4'd1;
             operand_a <= 7'(column) + 7'd1;
             mode <= MODE_PIVOT;
@@ -534,6 +554,7 @@ module obs_solver
               state <= BACK;
             end else begin
               row <= row + 4'd1;
+              recip_row <= recip_row + row_rows;
               beats <= row + 4'd1;
               operand_a <= 7'(row) + 7'd1;
               operand_b <= VECTOR_ROW;
@@ -581,8 +602,9 @@ module obs_solver
               state <= OUTPUT;
             end else begin
               row <= row - 4'd1;
+              recip_row <= recip_row + 7'(row) - 7'd13;
               beats <= LAST - row + 4'd1;
-              operand_a <= diagonal_row(row - 4'd1) + 7'd1;
+              operand_a <= recip_row + 7'(row) - 7'd12;
               operand_b <= VECTOR_ROW + 7'(row);
               state <= BACK;
             end
@@ -601,7 +623,7 @@ module obs_solver
         end
 
         OUTPUT_DRAIN: begin
-          if (~tag1_valid & ~tag2_valid & ~tag3_valid & ~scale1_valid & ~scale_valid) begin
+          if (~tag1_valid & ~tag2_valid & ~tag3_valid & ~scale1_valid & ~scale2_valid & ~scale_valid) begin
             state <= NEXT_BAND;
           end
         end
@@ -617,6 +639,7 @@ module obs_solver
 
         NEXT_BAND: begin
           column <= '0;
+          pivot_row <= '0;
           if (band) begin
             done <= 1'b1;
             state <= IDLE;
@@ -674,10 +697,14 @@ module obs_solver
   end
 
   // Accumulator data
+  // The read data is registered before any logic, because the SRAM output
+  // arrives late in the cycle. A scaled read keeps its part, and a diagonal
+  // or cross vector read keeps the magnitude whose bit length it needs.
   logic [63:0] sum_i;
   logic [63:0] sum_q;
   logic [63:0] diagonal_positive;
   logic [63:0] vector_magnitude;
+  logic [63:0] sum_word;
 
   assign sum_i = accumulator_rdata[127:64];
   assign sum_q = accumulator_rdata[63:0];
@@ -694,8 +721,11 @@ module obs_solver
       read2_shift <= '0;
       read3_valid <= 1'b0;
       read3_kind <= READ_DIAGONAL;
+      read3_part <= 1'b0;
       read3_column <= '0;
-      length <= '0;
+      read3_entry <= '0;
+      read3_shift <= '0;
+      sum_word <= '0;
     end else begin
       read2_valid <= read1_valid;
       read2_kind <= read1_kind;
@@ -703,11 +733,37 @@ module obs_solver
       read2_column <= read1_column;
       read2_entry <= read1_entry;
       read2_shift <= read1_shift;
-      read3_valid <= read2_valid & (read2_kind != READ_SCALE);
+      read3_valid <= read2_valid;
       read3_kind <= read2_kind;
+      read3_part <= read2_part;
       read3_column <= read2_column;
-      if (read2_valid & (read2_kind != READ_SCALE)) begin
-        length <= bit_length((read2_kind == READ_DIAGONAL) ? diagonal_positive : vector_magnitude);
+      read3_entry <= read2_entry;
+      read3_shift <= read2_shift;
+      if (read2_valid) begin
+        case (read2_kind)
+          READ_DIAGONAL: sum_word <= diagonal_positive;
+          READ_VECTOR: sum_word <= vector_magnitude;
+          default: sum_word <= read2_part ? sum_q : sum_i;
+        endcase
+      end
+    end
+  end
+
+  // Bit length of a diagonal or cross vector entry
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read4_valid <= 1'b0;
+      read4_kind <= READ_DIAGONAL;
+      read4_column <= '0;
+      read4_shift <= '0;
+      length <= '0;
+    end else begin
+      read4_valid <= read3_valid & (read3_kind != READ_SCALE);
+      read4_kind <= read3_kind;
+      read4_column <= read3_column;
+      read4_shift <= read3_shift[4:0];
+      if (read3_valid & (read3_kind != READ_SCALE)) begin
+        length <= bit_length(sum_word);
       end
     end
   end
@@ -715,27 +771,30 @@ module obs_solver
   // Column shifts and the common shift
   // For a bit length n, s_j is ceil((n - 14) / 2) of the diagonal, and a
   // cross entry whose wider part needs n bits besides its sign needs
-  // t >= n - 14 - s_j.
-  logic [6:0]        half_length;
-  logic signed [7:0] needed;
+  // t >= n - 14 - s_j. The need is registered before it meets the running
+  // maximum.
+  logic [6:0] half_length;
 
   assign half_length = (length - 7'd13) >> 1;
-  assign needed = $signed({1'b0, length}) - 8'sd14 - $signed({3'b0, column_shift[read3_column]});
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int index = 0; index < 12; index++) begin
         column_shift[index] <= '0;
       end
+      needed_valid <= 1'b0;
+      needed <= '0;
       common_shift <= '0;
     end else begin
+      if (read4_valid & (read4_kind == READ_DIAGONAL)) begin
+        column_shift[read4_column] <= (length > 7'd14) ? half_length[4:0] : 5'd0;
+      end
+      needed_valid <= read4_valid & (read4_kind == READ_VECTOR);
+      needed <= {1'b0, length} - 8'd14 - {3'b0, read4_shift};
       if (state == IDLE | state == NEXT_BAND) begin
         common_shift <= '0;
       end
-      if (read3_valid & (read3_kind == READ_DIAGONAL)) begin
-        column_shift[read3_column] <= (length > 7'd14) ? half_length[4:0] : 5'd0;
-      end
-      if (read3_valid & (read3_kind == READ_VECTOR) & (needed > $signed({2'b0, common_shift}))) begin
+      if (needed_valid & ($signed(needed) > $signed({2'b0, common_shift}))) begin
         common_shift <= needed[5:0];
       end
     end
@@ -759,7 +818,7 @@ module obs_solver
   assign coef_read = (state == OUTPUT);
   assign working_read = (slot_go & (slot != SLOT_EMPTY)) | coef_read;
   assign read_row_working = coef_read ? VECTOR_ROW + 7'(column) : slot_row;
-  assign write_row = scale_write ? scale2_index : diagonal_row(column);
+  assign write_row = scale_write ? scale3_index : pivot_row;
   assign write_high = scale_write ? scale_held : 16'(signed'(root_exponent));
   assign write_low = scale_write ? 17'(signed'(scale_result[15:0])) : root_recip;
   assign working_wdata = {{16{wdata_high[15]}}, wdata_high, {15{wdata_low[16]}}, wdata_low};
@@ -809,11 +868,8 @@ module obs_solver
   // Working data
   // The output shift of a coefficient is 48 - (t - s_j + 14), at least 16,
   // so that c_j placed at bit 48 comes out shifted or rounded as needed.
+  // The count t - s_j + 14 is taken one stage before the shift.
   logic [6:0] coef_count;
-  logic [6:0] coef_shift;
-
-  assign coef_count = 7'(common_shift) + 7'd14 - 7'(column_shift[tag2_column]);
-  assign coef_shift = (coef_count[6] | (coef_count < 7'd32)) ? 7'd48 - coef_count : 7'd16;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -823,6 +879,7 @@ module obs_solver
       tag2_last <= 1'b0;
       tag2_part <= 1'b0;
       tag2_column <= '0;
+      coef_count <= '0;
       tag3_valid <= 1'b0;
       tag3_slot <= SLOT_INIT;
       tag3_first <= 1'b0;
@@ -839,13 +896,14 @@ module obs_solver
       tag2_last <= tag1_last;
       tag2_part <= tag1_part;
       tag2_column <= tag1_column;
+      coef_count <= 7'(common_shift) + 7'd14 - 7'(column_shift[tag1_column]);
       tag3_valid <= tag2_valid;
       tag3_slot <= tag2_slot;
       tag3_first <= tag2_first;
       tag3_last <= tag2_last;
       tag3_part <= tag2_part;
       tag3_column <= tag2_column;
-      tag3_shift <= coef_shift;
+      tag3_shift <= (coef_count[6] | (coef_count < 7'd32)) ? 7'd48 - coef_count : 7'd16;
       if (tag2_valid & (tag2_slot != SLOT_EMPTY)) begin
         word_high <= working_rdata[47:32];
         word_low <= working_rdata[16:0];
@@ -856,9 +914,12 @@ module obs_solver
   // Lane operands and initial values
   logic signed [15:0] word_i;
   logic signed [15:0] word_q;
-  logic signed [17:0] pivot_base;
-  logic signed [17:0] negated_i;
-  logic signed [17:0] negated_q;
+  logic signed [15:0] negated_q;
+  logic               init_loaded;
+  logic signed [17:0] init_word_i;
+  logic signed [15:0] init_word_q;
+  logic signed [17:0] init_negated_i;
+  logic signed [17:0] init_negated_q;
   logic signed [27:0] init_i;
   logic signed [27:0] init_q;
   logic signed [27:0] held_init_i;
@@ -866,29 +927,48 @@ module obs_solver
 
   assign word_i = word_high;
   assign word_q = word_low[15:0];
-  assign pivot_base = 18'(word_i) + $signed({2'b0, load});
-  assign negated_i = (mode == MODE_PIVOT) ? -pivot_base : -18'(word_i);
-  assign negated_q = -18'(word_q);
+  assign negated_q = -word_q;
+
+  // Take the initial word, with the loading on a pivot
+  // The word is negated and placed in the next cycle. The first beat of the
+  // dot product leaves for the lane one cycle after it at the earliest, and
+  // the lane takes the initial value with that beat.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_loaded <= 1'b0;
+      init_word_i <= '0;
+      init_word_q <= '0;
+    end else begin
+      init_loaded <= tag3_valid & (tag3_slot == SLOT_INIT);
+      if (tag3_valid & (tag3_slot == SLOT_INIT)) begin
+        init_word_i <= (mode == MODE_PIVOT) ? 18'(word_i) + $signed({2'b0, load}) : 18'(word_i);
+        init_word_q <= word_q;
+      end
+    end
+  end
+
+  assign init_negated_i = -init_word_i;
+  assign init_negated_q = -18'(init_word_q);
 
   // Start each lane sum from minus the term it is subtracted from
   // The column numerator takes A[i][j], the conjugate of the stored A[j][i].
   always_comb begin
     case (mode)
       MODE_PIVOT: begin
-        init_i = 28'(negated_i) <<< 10;
+        init_i = 28'(init_negated_i) <<< 10;
         init_q = '0;
       end
       MODE_COLUMN: begin
-        init_i = 28'(negated_i) <<< 10;
-        init_q = 28'(word_q) <<< 10;
+        init_i = 28'(init_negated_i) <<< 10;
+        init_q = 28'(init_word_q) <<< 10;
       end
       MODE_FORWARD: begin
-        init_i = 28'(negated_i) <<< 8;
-        init_q = 28'(negated_q) <<< 8;
+        init_i = 28'(init_negated_i) <<< 8;
+        init_q = 28'(init_negated_q) <<< 8;
       end
       default: begin
-        init_i = 28'(negated_i) <<< 6;
-        init_q = 28'(negated_q) <<< 6;
+        init_i = 28'(init_negated_i) <<< 6;
+        init_q = 28'(init_negated_q) <<< 6;
       end
     endcase
   end
@@ -912,19 +992,19 @@ module obs_solver
       sol_valid <= 1'b0;
       sol_first <= 1'b0;
       sol_last <= 1'b0;
+      if (init_loaded) begin
+        held_init_i <= init_i;
+        held_init_q <= init_q;
+      end
       if (tag3_valid) begin
         case (tag3_slot)
-          SLOT_INIT: begin
-            held_init_i <= init_i;
-            held_init_q <= init_q;
-          end
           SLOT_RECIP: begin
             recip <= word_low;
             exponent <= word_high[4:0];
           end
           SLOT_FIRST: begin
             if (mode == MODE_FORWARD) begin
-              held_a <= {word_i, 16'(negated_q)};
+              held_a <= {word_i, negated_q};
             end else begin
               held_a <= {word_i, word_q};
             end
@@ -980,16 +1060,36 @@ module obs_solver
     end
   end
 
-  logic [31:0] pivot;
+  // Pivot, negated in two halves
+  // The lower half is negated as the sum arrives and the upper half takes
+  // its carry a cycle later, so the root starts one cycle after the result.
+  logic [16:0] pivot_low;
+  logic [14:0] pivot_high;
+  logic [30:0] pivot;
+  logic        root_start;
 
-  assign pivot = -lane_i;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pivot_low <= '0;
+      pivot_high <= '0;
+      pivot <= '0;
+      root_start <= 1'b0;
+    end else begin
+      if (sol_result_valid) begin
+        pivot_low <= {1'b0, ~sol_result_i[15:0]} + 17'd1;
+        pivot_high <= ~sol_result_i[30:16];
+      end
+      pivot <= {pivot_high + 15'(pivot_low[16]), pivot_low[15:0]};
+      root_start <= (state == PIVOT_WAIT) & result_valid & lane_i[31];
+    end
+  end
 
   // Reciprocal square root of the pivot
   obs_rsqrt u_rsqrt (
     .clk(clk),
     .rst(rst),
-    .start((state == PIVOT_WAIT) & result_valid & lane_i[31]),
-    .pivot(pivot[30:0]),
+    .start(root_start),
+    .pivot(pivot),
     .done(root_done),
     .recip(root_recip),
     .exponent(root_exponent)
@@ -1020,16 +1120,28 @@ module obs_solver
   logic        scale_part;
   logic [6:0]  scale_index;
 
-  assign scale_from_sum = read2_valid & (read2_kind == READ_SCALE);
+  // The product shift follows the exponent a cycle late, long before the
+  // first product that uses it.
+  logic [6:0] product_shift;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_shift <= '0;
+    end else begin
+      product_shift <= PRODUCT_SHIFT + 7'(signed'(exponent));
+    end
+  end
+
+  assign scale_from_sum = read3_valid & (read3_kind == READ_SCALE);
   assign scale_from_word = tag3_valid & (tag3_slot == SLOT_COEF);
   assign scale_load = scale_from_sum | scale_from_word | product_valid;
 
   always_comb begin
     if (scale_from_sum) begin
-      scale_value = read2_part ? sum_q : sum_i;
-      scale_shift = read2_shift;
-      scale_part = read2_part;
-      scale_index = read2_entry;
+      scale_value = sum_word;
+      scale_shift = read3_shift;
+      scale_part = read3_part;
+      scale_index = read3_entry;
     end else if (scale_from_word) begin
       scale_value = {tag3_part ? word_q : word_i, 48'b0};
       scale_shift = tag3_shift;
@@ -1037,7 +1149,7 @@ module obs_solver
       scale_index = 7'(tag3_column);
     end else begin
       scale_value = 64'(product);
-      scale_shift = PRODUCT_SHIFT + 7'(signed'(exponent));
+      scale_shift = product_shift;
       scale_part = product_part;
       scale_index = (mode == MODE_COLUMN) ? column_row : VECTOR_ROW + 7'(row);
     end
@@ -1060,9 +1172,13 @@ module obs_solver
       scale1_coef <= 1'b0;
       scale1_part <= 1'b0;
       scale1_index <= '0;
+      scale2_valid <= 1'b0;
       scale2_coef <= 1'b0;
       scale2_part <= 1'b0;
       scale2_index <= '0;
+      scale3_coef <= 1'b0;
+      scale3_part <= 1'b0;
+      scale3_index <= '0;
       scale_held <= '0;
     end else begin
       scale1_valid <= scale_load;
@@ -1071,27 +1187,41 @@ module obs_solver
         scale1_part <= scale_part;
         scale1_index <= scale_index;
       end
+      scale2_valid <= scale1_valid;
       scale2_coef <= scale1_coef;
       scale2_part <= scale1_part;
       scale2_index <= scale1_index;
-      if (scale_valid & ~scale2_part) begin
+      scale3_coef <= scale2_coef;
+      scale3_part <= scale2_part;
+      scale3_index <= scale2_index;
+      if (scale_valid & ~scale3_part) begin
         scale_held <= scale_result[15:0];
       end
     end
   end
 
   // Coefficient registers
-  logic [4:0] coef_index;
+  // The written coefficient is decoded beside the scaler's last stage.
+  logic [4:0]            coef_index;
+  logic [COEF_BEATS-1:0] coef_target;
 
   assign coef_index = band ? 5'(scale2_index) + 5'd12 : 5'(scale2_index);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coef_target <= '0;
+    end else begin
+      coef_target <= scale2_coef ? COEF_BEATS'(1) << coef_index : '0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       coef <= '0;
     end else begin
       for (int index = 0; index < COEF_BEATS; index++) begin
-        if (scale_valid & scale2_coef & (coef_index == 5'(index))) begin
-          if (scale2_part) begin
+        if (scale_valid & coef_target[index]) begin
+          if (scale3_part) begin
             coef[64 * index +: 32] <= scale_result;
           end else begin
             coef[64 * index + 32 +: 32] <= scale_result;

@@ -16,10 +16,12 @@ module obs_solver_multiply (
   // The product is -(value * recip), because the solver passes lane sums that
   // are the negated numerators. The operands are read during the four cycles
   // from start. The solver holds them and starts at most every fourth cycle.
-  // The I product is valid four cycles after start and the Q product two
-  // cycles later.
+  // The I product is valid five cycles after start and the Q product one
+  // cycle later.
 
-  // Step through I low, I high, Q low, Q high
+  // Step through I low, Q low, I high, Q high
+  // Each high digit then meets the low product of its own part in the
+  // partial register, two cycles after that low digit entered.
   logic [1:0] step;
   logic       busy;
 
@@ -42,9 +44,10 @@ module obs_solver_multiply (
 
   // Multiply by one 9-bit digit of recip, kept as a carry-save pair
   // The value is negated as its complement, with the digit itself as a
-  // tenth row. The ten rows reduce to two in five levels of 3:2 compressors,
-  // and the pair is added in the next stage, so neither stage holds a whole
-  // multiply.
+  // tenth row. A high digit adds the low product shifted down by 9 as an
+  // eleventh row, so the pair already holds product >> 9 and no stage adds
+  // two whole products. The eleven rows reduce to two in five levels of 3:2
+  // compressors, and the pair is added in the next stage.
   localparam int WIDTH = 42;
 
   function automatic logic [2*WIDTH-1:0] compress(
@@ -60,19 +63,38 @@ module obs_solver_multiply (
     return {carry, sum};
   endfunction
 
-  logic [1:0]       select_step;
-  logic [WIDTH-1:0] factor;
-  logic [8:0]       digit;
-  logic [WIDTH-1:0] rows [10];
-  logic [WIDTH-1:0] pair [2];
+  logic signed [WIDTH-1:0] partial;
+  logic [1:0]              select_step;
+  logic [WIDTH-1:0]        factor;
+  logic [8:0]              digit;
+  logic                    factor_valid;
+  logic                    factor_high;
+  logic                    factor_part;
+  logic [WIDTH-1:0]        rows [11];
+  logic [WIDTH-1:0]        pair [2];
 
   assign select_step = busy ? step : 2'd0;
-  assign factor = ~(select_step[1] ? WIDTH'($signed(value_q)) : WIDTH'($signed(value_i)));
-  assign digit = select_step[0] ? {1'b0, recip[16:9]} : recip[8:0];
+
+  // Select the operand and digit of the step
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      factor <= '0;
+      digit <= '0;
+      factor_valid <= 1'b0;
+      factor_high <= 1'b0;
+      factor_part <= 1'b0;
+    end else begin
+      factor <= ~(select_step[0] ? WIDTH'($signed(value_q)) : WIDTH'($signed(value_i)));
+      digit <= select_step[1] ? {1'b0, recip[16:9]} : recip[8:0];
+      factor_valid <= start | busy;
+      factor_high <= select_step[1];
+      factor_part <= select_step[0];
+    end
+  end
 
   always_comb begin
-    logic [WIDTH-1:0] level1 [7];
-    logic [WIDTH-1:0] level2 [5];
+    logic [WIDTH-1:0] level1 [8];
+    logic [WIDTH-1:0] level2 [6];
     logic [WIDTH-1:0] level3 [4];
     logic [WIDTH-1:0] level4 [3];
 
@@ -80,16 +102,18 @@ module obs_solver_multiply (
       rows[index] = digit[index] ? factor << index : '0;
     end
     rows[9] = WIDTH'(digit);
+    rows[10] = factor_high ? WIDTH'(partial >>> 9) : '0;
     for (int group = 0; group < 3; group++) begin
       {level1[2 * group + 1], level1[2 * group]} = compress(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
     end
     level1[6] = rows[9];
+    level1[7] = rows[10];
     {level2[1], level2[0]} = compress(level1[0], level1[1], level1[2]);
     {level2[3], level2[2]} = compress(level1[3], level1[4], level1[5]);
     level2[4] = level1[6];
+    level2[5] = level1[7];
     {level3[1], level3[0]} = compress(level2[0], level2[1], level2[2]);
-    level3[2] = level2[3];
-    level3[3] = level2[4];
+    {level3[3], level3[2]} = compress(level2[3], level2[4], level2[5]);
     {level4[1], level4[0]} = compress(level3[0], level3[1], level3[2]);
     level4[2] = level3[3];
     {pair[1], pair[0]} = compress(level4[0], level4[1], level4[2]);
@@ -97,6 +121,7 @@ module obs_solver_multiply (
 
   logic [WIDTH-1:0] pair_sum;
   logic [WIDTH-1:0] pair_carry;
+  logic [8:0]       pair_low;
   logic             pair_valid;
   logic             pair_high;
   logic             pair_part;
@@ -105,55 +130,39 @@ module obs_solver_multiply (
     if (rst) begin
       pair_sum <= '0;
       pair_carry <= '0;
+      pair_low <= '0;
       pair_valid <= 1'b0;
       pair_high <= 1'b0;
       pair_part <= 1'b0;
     end else begin
-      pair_valid <= start | busy;
-      pair_high <= select_step[0];
-      pair_part <= select_step[1];
+      pair_valid <= factor_valid;
+      pair_high <= factor_high;
+      pair_part <= factor_part;
       pair_sum <= pair[0];
       pair_carry <= pair[1];
+      pair_low <= partial[8:0];
     end
   end
 
   // Add the pair
-  logic signed [WIDTH-1:0] partial;
-  logic                    partial_valid;
-  logic                    partial_high;
-  logic                    partial_part;
+  // After a high digit the partial register holds product >> 9, and the
+  // low 9 bits of the product wait beside it.
+  logic [8:0] partial_low;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       partial <= '0;
-      partial_valid <= 1'b0;
-      partial_high <= 1'b0;
-      partial_part <= 1'b0;
-    end else begin
-      partial_valid <= pair_valid;
-      partial_high <= pair_high;
-      partial_part <= pair_part;
-      partial <= pair_sum + pair_carry;
-    end
-  end
-
-  // Add the digit products
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      product <= '0;
+      partial_low <= '0;
       product_valid <= 1'b0;
       product_part <= 1'b0;
     end else begin
-      product_valid <= partial_valid & partial_high;
-      product_part <= partial_part;
-      if (partial_valid) begin
-        if (partial_high) begin
-          product <= product + (50'(partial) <<< 9);
-        end else begin
-          product <= 50'(partial);
-        end
-      end
+      product_valid <= pair_valid & pair_high;
+      product_part <= pair_part;
+      partial <= pair_sum + pair_carry;
+      partial_low <= pair_low;
     end
   end
+
+  assign product = {partial[40:0], partial_low};
 
 endmodule

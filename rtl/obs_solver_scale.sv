@@ -39,24 +39,69 @@ module obs_solver_scale (
 
   // Round, then clamp to 32 bits or symmetrically to 16 bits
   // The 16-bit range stops at -32767, so the conjugate or negation of a
-  // solver value always fits the lane.
-  logic signed [64:0] rounded;
-  logic               overflow_16;
-  logic               overflow_32;
-  logic [31:0]        limit;
-  logic [31:0]        saturated;
+  // solver value always fits the lane. The range is checked on the shifted
+  // value itself (rounded is (shifted + 1) >> 1), beside the increment.
+  // The increment is split at bit 17 over two stages, because a carry
+  // through all 33 bits does not fit one cycle once it is mapped as a chain.
+  logic        rounded_valid;
+  logic        rounded_wide;
+  logic        rounded_sign;
+  logic        rounded_in_16;
+  logic        rounded_in_32;
+  logic        rounded_carry;
+  logic [15:0] rounded_low;
+  logic [15:0] rounded_upper;
+  logic [16:0] low_sum;
+  logic        in_16;
+  logic        in_32;
 
-  assign rounded = (shifted + 65'sd1) >>> 1;
-  assign overflow_16 = ((rounded[63:15] != {49{1'b0}}) & (rounded[63:15] != {49{1'b1}}))
-                       | (rounded[63:0] == -64'sd32768);
-  assign overflow_32 = (rounded[63:31] != {33{1'b0}}) & (rounded[63:31] != {33{1'b1}});
-  assign limit = shifted_wide ? {rounded[63], {31{~rounded[63]}}} : {{17{rounded[63]}}, {14{~rounded[63]}}, 1'b1};
+  assign low_sum = shifted[16:0] + 17'd1;
+
+  // shifted in [-65535, 65534]
+  assign in_16 = shifted[64] ? (&shifted[64:16]) & (|shifted[15:0])
+                             : ~(|shifted[64:16]) & ~(&shifted[15:0]);
+
+  // shifted in [-2^32 - 1, 2^32 - 2]
+  assign in_32 = shifted[64] ? (&shifted[64:32]) | ((&shifted[64:33]) & ~shifted[32] & (&shifted[31:0]))
+                             : ~(|shifted[64:32]) & ~(&shifted[31:0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rounded_valid <= 1'b0;
+      rounded_wide <= 1'b0;
+      rounded_sign <= 1'b0;
+      rounded_in_16 <= 1'b0;
+      rounded_in_32 <= 1'b0;
+      rounded_carry <= 1'b0;
+      rounded_low <= '0;
+      rounded_upper <= '0;
+    end else begin
+      rounded_valid <= shifted_valid;
+      if (shifted_valid) begin
+        rounded_wide <= shifted_wide;
+        rounded_sign <= shifted[64];
+        rounded_in_16 <= in_16;
+        rounded_in_32 <= in_32;
+        rounded_carry <= &shifted[16:0];
+        rounded_low <= low_sum[16:1];
+        rounded_upper <= shifted[32:17];
+      end
+    end
+  end
+
+  // Finish the increment and clamp
+  logic [15:0] high_sum;
+  logic [31:0] limit;
+  logic [31:0] saturated;
+
+  assign high_sum = rounded_upper + 16'(rounded_carry);
+  assign limit = rounded_wide ? {rounded_sign, {31{~rounded_sign}}} : {{17{rounded_sign}}, {14{~rounded_sign}}, 1'b1};
 
   always_comb begin
-    if (shifted_wide) begin
-      saturated = overflow_32 ? limit : rounded[31:0];
+    if (rounded_wide) begin
+      saturated = rounded_in_32 ? {high_sum, rounded_low} : limit;
     end else begin
-      saturated = overflow_16 ? limit : {{16{rounded[15]}}, rounded[15:0]};
+      saturated = rounded_in_16 ? {{16{rounded_low[15]}}, rounded_low} : limit;
     end
   end
 
@@ -65,8 +110,8 @@ module obs_solver_scale (
       result <= '0;
       out_valid <= 1'b0;
     end else begin
-      out_valid <= shifted_valid;
-      if (shifted_valid) begin
+      out_valid <= rounded_valid;
+      if (rounded_valid) begin
         result <= saturated;
       end
     end
