@@ -78,36 +78,86 @@ module obs_engine_peak
     end
   end
 
-  // Compare in lag order, so a tie keeps the lower lag
+  // Compare in halves against the best so far and against the previous lag
+  // The previous lag is still being decided while this compare is formed,
+  // so both outcomes are kept and the next stage picks the one that holds.
   logic [36:0] best;
   logic [3:0]  best_lag;
-  logic        take;
-  logic [3:0]  winner;
-
-  assign take = (magnitude_lag == 4'd0) | (magnitude > best);
-  assign winner = take ? magnitude_lag : best_lag;
+  logic        held_valid;
+  logic        held_band;
+  logic [3:0]  held_lag;
+  logic [36:0] held;
+  logic        above_best_high;
+  logic        equal_best_high;
+  logic        above_best_low;
+  logic        above_held_high;
+  logic        equal_held_high;
+  logic        above_held_low;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      held_valid <= 1'b0;
+      held_band <= 1'b0;
+      held_lag <= '0;
+      held <= '0;
+      above_best_high <= 1'b0;
+      equal_best_high <= 1'b0;
+      above_best_low <= 1'b0;
+      above_held_high <= 1'b0;
+      equal_held_high <= 1'b0;
+      above_held_low <= 1'b0;
+    end else begin
+      held_valid <= magnitude_valid;
+      held_band <= magnitude_band;
+      held_lag <= magnitude_lag;
+      held <= magnitude;
+      above_best_high <= magnitude[36:18] > best[36:18];
+      equal_best_high <= magnitude[36:18] == best[36:18];
+      above_best_low <= magnitude[17:0] > best[17:0];
+      above_held_high <= magnitude[36:18] > held[36:18];
+      equal_held_high <= magnitude[36:18] == held[36:18];
+      above_held_low <= magnitude[17:0] > held[17:0];
+    end
+  end
+
+  // Decide in lag order, so a tie keeps the lower lag
+  // A lag taken in the previous cycle is the best now, so its compare is used.
+  logic        taken;
+  logic        above_best;
+  logic        above_held;
+  logic        take;
+  logic [3:0]  winner;
+
+  assign above_best = above_best_high | (equal_best_high & above_best_low);
+  assign above_held = above_held_high | (equal_held_high & above_held_low);
+  assign take = (held_lag == 4'd0) | (taken ? above_held : above_best);
+  assign winner = take ? held_lag : best_lag;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      taken <= 1'b0;
       best <= '0;
       best_lag <= '0;
       measured_lag0 <= '0;
       measured_lag1 <= '0;
-    end else if (magnitude_valid) begin
-      if (take) begin
-        best <= magnitude;
-        best_lag <= magnitude_lag;
-      end
-      if (magnitude_lag == 4'(LAGS - 1)) begin
-        if (magnitude_band) begin
-          measured_lag1 <= winner;
-        end else begin
-          measured_lag0 <= winner;
+    end else begin
+      taken <= held_valid & take;
+      if (held_valid) begin
+        if (take) begin
+          best <= held;
+          best_lag <= held_lag;
+        end
+        if (held_lag == 4'(LAGS - 1)) begin
+          if (held_band) begin
+            measured_lag1 <= winner;
+          end else begin
+            measured_lag0 <= winner;
+          end
         end
       end
     end
   end
 
-  assign busy = pair_valid | magnitude_valid;
+  assign busy = pair_valid | magnitude_valid | held_valid;
 
 endmodule

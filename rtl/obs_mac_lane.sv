@@ -56,27 +56,41 @@ module obs_mac_lane #(
   localparam int WIDTH = 33;
   localparam int ROWS = 4 * DIGITS + 4;
 
-  // Booth digits of b, digit d from bits 2d + 1 to 2d - 1
-  logic [16:0]       padded_i;
-  logic [16:0]       padded_q;
-  logic [DIGITS-1:0] one_i;
-  logic [DIGITS-1:0] two_i;
-  logic [DIGITS-1:0] neg_i;
-  logic [DIGITS-1:0] one_q;
-  logic [DIGITS-1:0] two_q;
-  logic [DIGITS-1:0] neg_q;
+  // Booth digits, digit d from bits 2d + 1 to 2d - 1
+  // The I product takes its digits from b and the Q product from a, so each
+  // operand bit drives the rows of one product only.
+  function automatic logic [3*DIGITS-1:0] booth_digits(input logic [15:0] multiplier);
+    logic [16:0]       padded;
+    logic [DIGITS-1:0] one;
+    logic [DIGITS-1:0] two;
+    logic [DIGITS-1:0] negate;
 
-  assign padded_i = {b_i, 1'b0};
-  assign padded_q = {b_q, 1'b0};
+    padded = {multiplier, 1'b0};
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      one[digit] = padded[2 * digit + 1] ^ padded[2 * digit];
+      two[digit] = (padded[2 * digit +: 3] == 3'b100) | (padded[2 * digit +: 3] == 3'b011);
+      negate[digit] = padded[2 * digit + 2];
+    end
+    return {negate, two, one};
+  endfunction
 
-  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
-    assign one_i[digit] = padded_i[2 * digit + 1] ^ padded_i[2 * digit];
-    assign two_i[digit] = (padded_i[2 * digit +: 3] == 3'b100) | (padded_i[2 * digit +: 3] == 3'b011);
-    assign neg_i[digit] = padded_i[2 * digit + 2];
-    assign one_q[digit] = padded_q[2 * digit + 1] ^ padded_q[2 * digit];
-    assign two_q[digit] = (padded_q[2 * digit +: 3] == 3'b100) | (padded_q[2 * digit +: 3] == 3'b011);
-    assign neg_q[digit] = padded_q[2 * digit + 2];
-  end
+  logic [DIGITS-1:0] one_bi;
+  logic [DIGITS-1:0] two_bi;
+  logic [DIGITS-1:0] neg_bi;
+  logic [DIGITS-1:0] one_bq;
+  logic [DIGITS-1:0] two_bq;
+  logic [DIGITS-1:0] neg_bq;
+  logic [DIGITS-1:0] one_ai;
+  logic [DIGITS-1:0] two_ai;
+  logic [DIGITS-1:0] neg_ai;
+  logic [DIGITS-1:0] one_aq;
+  logic [DIGITS-1:0] two_aq;
+  logic [DIGITS-1:0] neg_aq;
+
+  assign {neg_bi, two_bi, one_bi} = booth_digits(b_i);
+  assign {neg_bq, two_bq, one_bq} = booth_digits(b_q);
+  assign {neg_ai, two_ai, one_ai} = booth_digits(a_i);
+  assign {neg_aq, two_aq, one_aq} = booth_digits(a_q);
 
   // Booth row at its digit weight. The row is negated as its complement plus
   // a one in a correction row, and its sign extension is replaced by an
@@ -119,21 +133,21 @@ module obs_mac_lane #(
     return value;
   endfunction
 
-  // Rows of aI*bI + aQ*bQ and of aI*bQ - aQ*bI
+  // Rows of aI*bI + aQ*bQ and of bQ*aI - bI*aQ
   logic [WIDTH-1:0] rows_i [ROWS / 2];
   logic [WIDTH-1:0] rows_q [ROWS / 2];
 
   for (genvar digit = 0; digit < DIGITS; digit++) begin : g_row
-    assign rows_i[2 * digit] = booth_row(a_i, one_i[digit], two_i[digit], neg_i[digit], digit);
-    assign rows_i[2 * digit + 1] = booth_row(a_q, one_q[digit], two_q[digit], neg_q[digit], digit);
-    assign rows_q[2 * digit] = booth_row(a_i, one_q[digit], two_q[digit], neg_q[digit], digit);
-    assign rows_q[2 * digit + 1] = booth_row(a_q, one_i[digit], two_i[digit], ~neg_i[digit], digit);
+    assign rows_i[2 * digit] = booth_row(a_i, one_bi[digit], two_bi[digit], neg_bi[digit], digit);
+    assign rows_i[2 * digit + 1] = booth_row(a_q, one_bq[digit], two_bq[digit], neg_bq[digit], digit);
+    assign rows_q[2 * digit] = booth_row(b_q, one_ai[digit], two_ai[digit], neg_ai[digit], digit);
+    assign rows_q[2 * digit + 1] = booth_row(b_i, one_aq[digit], two_aq[digit], ~neg_aq[digit], digit);
   end
 
-  assign rows_i[2 * DIGITS] = CONSTANT | spread(neg_i);
-  assign rows_i[2 * DIGITS + 1] = spread(neg_q);
-  assign rows_q[2 * DIGITS] = CONSTANT | spread(neg_q);
-  assign rows_q[2 * DIGITS + 1] = spread(~neg_i);
+  assign rows_i[2 * DIGITS] = CONSTANT | spread(neg_bi);
+  assign rows_i[2 * DIGITS + 1] = spread(neg_bq);
+  assign rows_q[2 * DIGITS] = CONSTANT | spread(neg_ai);
+  assign rows_q[2 * DIGITS + 1] = spread(~neg_aq);
 
   // Carry-save tree, 18 rows to 2 in six levels
   function automatic logic [2*WIDTH-1:0] compress(

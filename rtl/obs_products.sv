@@ -415,19 +415,62 @@ module obs_products (
     end
   end
 
-  // add the scaled rows and keep bits 31 to 16
-  // With a magnitude below 2^16 the rounded result always fits in 16 bits,
-  // so no saturation is needed.
-  logic [31:0] self_total;
-  logic [31:0] cross_total;
+  // add the low halves of the scaled rows
+  // Only the carry into bit 16 is kept, because the result takes bits 31 to
+  // 16. The upper halves wait a cycle for it.
+  logic [16:0] self_low;
+  logic [16:0] cross_low;
+  logic        half_valid;
+  logic        half_second;
+  logic        half_band;
+  logic        self_low_carry;
+  logic        cross_low_carry;
+  logic [15:0] self_high_sum;
+  logic [15:0] self_high_carry;
+  logic [15:0] cross_high_sum;
+  logic [15:0] cross_high_carry;
+
+  assign self_low = {1'b0, self_sum[15:0]} + {1'b0, self_carry[15:0]};
+  assign cross_low = {1'b0, cross_sum[15:0]} + {1'b0, cross_carry[15:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      half_valid <= 1'b0;
+      half_second <= 1'b0;
+      half_band <= 1'b0;
+      self_low_carry <= 1'b0;
+      cross_low_carry <= 1'b0;
+      self_high_sum <= '0;
+      self_high_carry <= '0;
+      cross_high_sum <= '0;
+      cross_high_carry <= '0;
+    end else begin
+      half_valid <= scaled_valid;
+      half_second <= scaled_second;
+      half_band <= scaled_band;
+      self_low_carry <= self_low[16];
+      cross_low_carry <= cross_low[16];
+      self_high_sum <= self_sum[31:16];
+      self_high_carry <= self_carry[31:16];
+      cross_high_sum <= cross_sum[31:16];
+      cross_high_carry <= cross_carry[31:16];
+    end
+  end
+
+  // add the upper halves
+  // The low carry enters as a carry into a 17-bit add, so the sum stays one
+  // adder. With a magnitude below 2^16 the rounded result always fits in 16
+  // bits, so no saturation is needed.
+  logic [16:0] self_high;
+  logic [16:0] cross_high;
   logic        result_valid;
   logic        result_second;
   logic        result_band;
   logic [15:0] result_self;
   logic [15:0] result_cross;
 
-  assign self_total = self_sum + self_carry;
-  assign cross_total = cross_sum + cross_carry;
+  assign self_high = {self_high_sum, self_low_carry} + {self_high_carry, self_low_carry};
+  assign cross_high = {cross_high_sum, cross_low_carry} + {cross_high_carry, cross_low_carry};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -437,11 +480,11 @@ module obs_products (
       result_self <= '0;
       result_cross <= '0;
     end else begin
-      result_valid <= scaled_valid;
-      result_second <= scaled_second;
-      result_band <= scaled_band;
-      result_self <= self_total[31:16];
-      result_cross <= cross_total[31:16];
+      result_valid <= half_valid;
+      result_second <= half_second;
+      result_band <= half_band;
+      result_self <= self_high[16:1];
+      result_cross <= cross_high[16:1];
     end
   end
 
