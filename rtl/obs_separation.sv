@@ -513,6 +513,56 @@ module obs_separation
   end
 
   // Resolve the sums of a finished sample
+  // Each pair is added in two stages split at bit 18, with the carry of the
+  // low half registered, because the whole 36-bit add does not fit one cycle
+  // after placement.
+  localparam int LOW_BITS = 18;
+
+  logic                         half_valid;
+  logic                         half_band;
+  logic [LOW_BITS:0]            lin_i_low;
+  logic [LOW_BITS:0]            lin_q_low;
+  logic [LOW_BITS:0]            imd_i_low;
+  logic [LOW_BITS:0]            imd_q_low;
+  logic [LIN_BITS-LOW_BITS-1:0] lin_i_high [2];
+  logic [LIN_BITS-LOW_BITS-1:0] lin_q_high [2];
+  logic [IMD_BITS-LOW_BITS-1:0] imd_i_high [2];
+  logic [IMD_BITS-LOW_BITS-1:0] imd_q_high [2];
+
+  // Add the low halves
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      half_valid <= 1'b0;
+      half_band <= 1'b0;
+      lin_i_low <= '0;
+      lin_q_low <= '0;
+      imd_i_low <= '0;
+      imd_q_low <= '0;
+      for (int part = 0; part < 2; part++) begin
+        lin_i_high[part] <= '0;
+        lin_q_high[part] <= '0;
+        imd_i_high[part] <= '0;
+        imd_q_high[part] <= '0;
+      end
+    end else if (advance) begin
+      half_valid <= acc_valid & acc_last;
+      half_band <= acc_band;
+      if (acc_valid & acc_last) begin
+        lin_i_low <= {1'b0, lin_i_pair[0][LOW_BITS-1:0]} + {1'b0, lin_i_pair[1][LOW_BITS-1:0]};
+        lin_q_low <= {1'b0, lin_q_pair[0][LOW_BITS-1:0]} + {1'b0, lin_q_pair[1][LOW_BITS-1:0]};
+        imd_i_low <= {1'b0, imd_i_pair[0][LOW_BITS-1:0]} + {1'b0, imd_i_pair[1][LOW_BITS-1:0]};
+        imd_q_low <= {1'b0, imd_q_pair[0][LOW_BITS-1:0]} + {1'b0, imd_q_pair[1][LOW_BITS-1:0]};
+        for (int part = 0; part < 2; part++) begin
+          lin_i_high[part] <= lin_i_pair[part][LIN_BITS-1:LOW_BITS];
+          lin_q_high[part] <= lin_q_pair[part][LIN_BITS-1:LOW_BITS];
+          imd_i_high[part] <= imd_i_pair[part][IMD_BITS-1:LOW_BITS];
+          imd_q_high[part] <= imd_q_pair[part][IMD_BITS-1:LOW_BITS];
+        end
+      end
+    end
+  end
+
+  // Add the high halves with the low carry
   logic                       sum_valid;
   logic                       sum_band;
   logic signed [LIN_BITS-1:0] lin_i;
@@ -529,13 +579,13 @@ module obs_separation
       imd_i <= '0;
       imd_q <= '0;
     end else if (advance) begin
-      sum_valid <= acc_valid & acc_last;
-      sum_band <= acc_band;
-      if (acc_valid & acc_last) begin
-        lin_i <= lin_i_pair[0] + lin_i_pair[1];
-        lin_q <= lin_q_pair[0] + lin_q_pair[1];
-        imd_i <= imd_i_pair[0][IMD_BITS-1:0] + imd_i_pair[1][IMD_BITS-1:0];
-        imd_q <= imd_q_pair[0][IMD_BITS-1:0] + imd_q_pair[1][IMD_BITS-1:0];
+      sum_valid <= half_valid;
+      sum_band <= half_band;
+      if (half_valid) begin
+        lin_i <= {lin_i_high[0] + lin_i_high[1] + (LIN_BITS-LOW_BITS)'(lin_i_low[LOW_BITS]), lin_i_low[LOW_BITS-1:0]};
+        lin_q <= {lin_q_high[0] + lin_q_high[1] + (LIN_BITS-LOW_BITS)'(lin_q_low[LOW_BITS]), lin_q_low[LOW_BITS-1:0]};
+        imd_i <= {imd_i_high[0] + imd_i_high[1] + (IMD_BITS-LOW_BITS)'(imd_i_low[LOW_BITS]), imd_i_low[LOW_BITS-1:0]};
+        imd_q <= {imd_q_high[0] + imd_q_high[1] + (IMD_BITS-LOW_BITS)'(imd_q_low[LOW_BITS]), imd_q_low[LOW_BITS-1:0]};
       end
     end
   end
@@ -591,6 +641,6 @@ module obs_separation
   );
 
   // finish once band 1's last sample has left its skid buffer
-  assign done = (state == DRAIN) & ~op_valid & ~partial_valid & ~pair_valid & ~acc_valid & ~sum_valid & ~err1_valid;
+  assign done = (state == DRAIN) & ~op_valid & ~partial_valid & ~pair_valid & ~acc_valid & ~half_valid & ~sum_valid & ~err1_valid;
 
 endmodule

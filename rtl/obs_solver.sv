@@ -99,11 +99,11 @@ module obs_solver
     READ_SCALE
   } read_t;
 
-  function automatic logic [6:0] bit_length(input logic [63:0] value);
+  function automatic logic [5:0] bit_length(input logic [31:0] value);
     bit_length = '0;
-    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
       if (value[bit_index]) begin
-        bit_length = 7'(bit_index + 1);
+        bit_length = 6'(bit_index + 1);
       end
     end
   endfunction
@@ -118,7 +118,7 @@ module obs_solver
   slot_t       slot;
   logic [6:0]  operand_a;
   logic [6:0]  operand_b;
-  logic [1:0]  spacing;
+  logic [2:0]  spacing;
   logic [6:0]  entry;
   logic [3:0]  partner;
   logic        part;
@@ -152,6 +152,8 @@ module obs_solver
   read_t       read4_kind;
   logic [3:0]  read4_column;
   logic [4:0]  read4_shift;
+  logic [5:0]  length_low;
+  logic [5:0]  length_high;
   logic [6:0]  length;
   logic        needed_valid;
   logic [7:0]  needed;
@@ -184,6 +186,7 @@ module obs_solver
   logic signed [31:0] lane_i;
   logic signed [31:0] lane_q;
   logic [31:0]        held_a;
+  logic               held_carry;
   logic [16:0]        recip;
   logic [4:0]         exponent;
   logic               root_done;
@@ -196,6 +199,10 @@ module obs_solver
   // Scaler and its destination
   logic        scale_valid;
   logic [31:0] scale_result;
+  logic        scale0_valid;
+  logic        scale0_coef;
+  logic        scale0_part;
+  logic [6:0]  scale0_index;
   logic        scale1_valid;
   logic        scale1_coef;
   logic        scale1_part;
@@ -213,14 +220,15 @@ module obs_solver
   assign scale_write = scale_valid & ~scale3_coef & scale3_part;
 
   // Dot product issue
-  // A beat that ends a dot product waits until four cycles have passed since
+  // A beat that ends a dot product waits until five cycles have passed since
   // the previous one, because the multiplier takes a new numerator at most
-  // every fourth cycle and the lane latency is fixed.
+  // every fifth cycle and the lane latency is fixed.
   logic       issue_state;
   logic       slot_beat;
   logic       beat_last;
   logic       write_now;
   logic       slot_go;
+  logic       init_gap;
   logic [6:0] init_row;
   logic [6:0] slot_row;
   slot_t      beat_slot;
@@ -229,7 +237,7 @@ module obs_solver
   assign issue_state = (state == PIVOT) | (state == COLUMN) | (state == FORWARD) | (state == BACK);
   assign slot_beat = (slot == SLOT_SECOND) | (slot == SLOT_SQUARE) | (slot == SLOT_EMPTY);
   assign beat_last = (slot == SLOT_EMPTY) | (beat == beats - 4'd1);
-  assign slot_go = issue_state & ~write_now & ~(slot_beat & beat_last & (spacing != 2'd3));
+  assign slot_go = issue_state & ~write_now & ~init_gap & ~(slot_beat & beat_last & (spacing != 3'd4));
   assign triangle_step = LAST - beat;
 
   always_comb begin
@@ -378,7 +386,7 @@ module obs_solver
         end
 
         MATRIX_DRAIN: begin
-          if (~read1_valid & ~read2_valid & ~read3_valid & ~read4_valid & ~needed_valid & ~scale1_valid & ~scale2_valid & ~scale_valid) begin
+          if (~read1_valid & ~read2_valid & ~read3_valid & ~read4_valid & ~needed_valid & ~scale0_valid & ~scale1_valid & ~scale2_valid & ~scale_valid) begin
             column <= '0;
             part <= 1'b0;
             state <= RIGHT_SIDE;
@@ -397,7 +405,7 @@ module obs_solver
         end
 
         RIGHT_SIDE_DRAIN: begin
-          if (~read1_valid & ~read2_valid & ~read3_valid & ~scale1_valid & ~scale2_valid & ~scale_valid) begin
+          if (~read1_valid & ~read2_valid & ~read3_valid & ~scale0_valid & ~scale1_valid & ~scale2_valid & ~scale_valid) begin
             column <= '0;
             pivot_row <= '0;
             mode <= MODE_PIVOT;
@@ -623,7 +631,7 @@ module obs_solver
         end
 
         OUTPUT_DRAIN: begin
-          if (~tag1_valid & ~tag2_valid & ~tag3_valid & ~scale1_valid & ~scale2_valid & ~scale_valid) begin
+          if (~tag1_valid & ~tag2_valid & ~tag3_valid & ~scale0_valid & ~scale1_valid & ~scale2_valid & ~scale_valid) begin
             state <= NEXT_BAND;
           end
         end
@@ -656,14 +664,27 @@ module obs_solver
     end
   end
 
+  // Hold back a beat that directly follows its initial word
+  // The initial value is placed three cycles after its word, and a beat
+  // issued right behind the word would reach the lane a cycle earlier. A
+  // square or empty beat that directly follows the initial word therefore
+  // waits one cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_gap <= 1'b0;
+    end else begin
+      init_gap <= slot_go & (slot == SLOT_INIT) & ((mode == MODE_PIVOT) | (beats == 4'd0));
+    end
+  end
+
   // Spacing of the last beats
   always_ff @(posedge clk) begin
     if (rst) begin
-      spacing <= 2'd3;
+      spacing <= 3'd4;
     end else if (slot_go & slot_beat & beat_last) begin
       spacing <= '0;
-    end else if (spacing != 2'd3) begin
-      spacing <= spacing + 2'd1;
+    end else if (spacing != 3'd4) begin
+      spacing <= spacing + 3'd1;
     end
   end
 
@@ -750,23 +771,29 @@ module obs_solver
   end
 
   // Bit length of a diagonal or cross vector entry
+  // Each half of the word is measured on its own and the two lengths are
+  // joined by the stage that uses them.
   always_ff @(posedge clk) begin
     if (rst) begin
       read4_valid <= 1'b0;
       read4_kind <= READ_DIAGONAL;
       read4_column <= '0;
       read4_shift <= '0;
-      length <= '0;
+      length_low <= '0;
+      length_high <= '0;
     end else begin
       read4_valid <= read3_valid & (read3_kind != READ_SCALE);
       read4_kind <= read3_kind;
       read4_column <= read3_column;
       read4_shift <= read3_shift[4:0];
       if (read3_valid & (read3_kind != READ_SCALE)) begin
-        length <= bit_length(sum_word);
+        length_low <= bit_length(sum_word[31:0]);
+        length_high <= bit_length(sum_word[63:32]);
       end
     end
   end
+
+  assign length = (length_high != 6'd0) ? 7'(length_high) + 7'd32 : 7'(length_low);
 
   // Column shifts and the common shift
   // For a bit length n, s_j is ceil((n - 14) / 2) of the diagonal, and a
@@ -914,7 +941,12 @@ module obs_solver
   // Lane operands and initial values
   logic signed [15:0] word_i;
   logic signed [15:0] word_q;
-  logic signed [15:0] negated_q;
+  logic [7:0]         negated_low;
+  logic               init_split;
+  logic [9:0]         init_low;
+  logic signed [6:0]  init_upper_word;
+  logic [6:0]         init_upper_load;
+  logic [15:0]        init_load;
   logic               init_loaded;
   logic signed [17:0] init_word_i;
   logic signed [15:0] init_word_q;
@@ -927,22 +959,42 @@ module obs_solver
 
   assign word_i = word_high;
   assign word_q = word_low[15:0];
-  assign negated_q = -word_q;
+  assign negated_low = -word_q[7:0];
 
   // Take the initial word, with the loading on a pivot
-  // The word is negated and placed in the next cycle. The first beat of the
-  // dot product leaves for the lane one cycle after it at the earliest, and
-  // the lane takes the initial value with that beat.
+  // The loading is added in two stages split at bit 9, and the sum is
+  // negated and placed in the third. The first beat of the dot product
+  // leaves for the lane two cycles after the word at the earliest, and the
+  // lane takes the initial value with that beat.
+  assign init_load = (mode == MODE_PIVOT) ? load : 16'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_split <= 1'b0;
+      init_low <= '0;
+      init_upper_word <= '0;
+      init_upper_load <= '0;
+      init_word_q <= '0;
+    end else begin
+      init_split <= tag3_valid & (tag3_slot == SLOT_INIT);
+      if (tag3_valid & (tag3_slot == SLOT_INIT)) begin
+        init_low <= {1'b0, word_i[8:0]} + {1'b0, init_load[8:0]};
+        init_upper_word <= word_i[15:9];
+        init_upper_load <= init_load[15:9];
+        init_word_q <= word_q;
+      end
+    end
+  end
+
+  // Add the upper bits with the low carry
   always_ff @(posedge clk) begin
     if (rst) begin
       init_loaded <= 1'b0;
       init_word_i <= '0;
-      init_word_q <= '0;
     end else begin
-      init_loaded <= tag3_valid & (tag3_slot == SLOT_INIT);
-      if (tag3_valid & (tag3_slot == SLOT_INIT)) begin
-        init_word_i <= (mode == MODE_PIVOT) ? 18'(word_i) + $signed({2'b0, load}) : 18'(word_i);
-        init_word_q <= word_q;
+      init_loaded <= init_split;
+      if (init_split) begin
+        init_word_i <= {9'(init_upper_word) + {2'b0, init_upper_load} + 9'(init_low[9]), init_low[8:0]};
       end
     end
   end
@@ -986,6 +1038,7 @@ module obs_solver
       held_init_i <= '0;
       held_init_q <= '0;
       held_a <= '0;
+      held_carry <= 1'b0;
       recip <= '0;
       exponent <= '0;
     end else begin
@@ -1002,18 +1055,24 @@ module obs_solver
             recip <= word_low;
             exponent <= word_high[4:0];
           end
+          // Negate the conjugate's Q in two bytes
+          // The low byte is negated here and the high byte is inverted, and
+          // its increment waits for the second operand. A 16-bit negation
+          // behind the working word does not fit one cycle after placement.
           SLOT_FIRST: begin
             if (mode == MODE_FORWARD) begin
-              held_a <= {word_i, negated_q};
+              held_a <= {word_i, ~word_q[15:8], negated_low};
+              held_carry <= word_q[7:0] == 8'd0;
             end else begin
               held_a <= {word_i, word_q};
+              held_carry <= 1'b0;
             end
           end
           SLOT_SECOND: begin
             sol_valid <= 1'b1;
             sol_first <= tag3_first;
             sol_last <= tag3_last;
-            sol_a <= held_a;
+            sol_a <= {held_a[31:16], held_a[15:8] + 8'(held_carry), held_a[7:0]};
             sol_b <= {word_i, word_q};
           end
           SLOT_SQUARE: begin
@@ -1168,6 +1227,10 @@ module obs_solver
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      scale0_valid <= 1'b0;
+      scale0_coef <= 1'b0;
+      scale0_part <= 1'b0;
+      scale0_index <= '0;
       scale1_valid <= 1'b0;
       scale1_coef <= 1'b0;
       scale1_part <= 1'b0;
@@ -1181,12 +1244,16 @@ module obs_solver
       scale3_index <= '0;
       scale_held <= '0;
     end else begin
-      scale1_valid <= scale_load;
+      scale0_valid <= scale_load;
       if (scale_load) begin
-        scale1_coef <= scale_from_word;
-        scale1_part <= scale_part;
-        scale1_index <= scale_index;
+        scale0_coef <= scale_from_word;
+        scale0_part <= scale_part;
+        scale0_index <= scale_index;
       end
+      scale1_valid <= scale0_valid;
+      scale1_coef <= scale0_coef;
+      scale1_part <= scale0_part;
+      scale1_index <= scale0_index;
       scale2_valid <= scale1_valid;
       scale2_coef <= scale1_coef;
       scale2_part <= scale1_part;

@@ -14,15 +14,16 @@ module obs_solver_multiply (
 );
 
   // The product is -(value * recip), because the solver passes lane sums that
-  // are the negated numerators. The operands are read during the four cycles
-  // from start. The solver holds them and starts at most every fourth cycle.
-  // The I product is valid five cycles after start and the Q product one
+  // are the negated numerators. The operands are read during the five cycles
+  // from start. The solver holds them and starts at most every fifth cycle.
+  // The I product is valid seven cycles after start and the Q product one
   // cycle later.
 
-  // Step through I low, Q low, I high, Q high
+  // Step through I low, Q low, a gap, I high, Q high
   // Each high digit then meets the low product of its own part in the
-  // partial register, two cycles after that low digit entered.
-  logic [1:0] step;
+  // partial register, three cycles after that low digit entered. The gap
+  // covers the extra cycle of the split partial add.
+  logic [2:0] step;
   logic       busy;
 
   always_ff @(posedge clk) begin
@@ -32,10 +33,10 @@ module obs_solver_multiply (
     end else begin
       if (start) begin
         busy <= 1'b1;
-        step <= 2'd1;
+        step <= 3'd1;
       end else if (busy) begin
-        step <= step + 2'd1;
-        if (step == 2'd3) begin
+        step <= step + 3'd1;
+        if (step == 3'd4) begin
           busy <= 1'b0;
         end
       end
@@ -64,7 +65,10 @@ module obs_solver_multiply (
   endfunction
 
   logic signed [WIDTH-1:0] partial;
-  logic [1:0]              select_step;
+  logic [2:0]              select_step;
+  logic                    select_part;
+  logic                    select_high;
+  logic                    select_gap;
   logic [WIDTH-1:0]        factor;
   logic [8:0]              digit;
   logic                    factor_valid;
@@ -73,7 +77,10 @@ module obs_solver_multiply (
   logic [WIDTH-1:0]        rows [11];
   logic [WIDTH-1:0]        pair [2];
 
-  assign select_step = busy ? step : 2'd0;
+  assign select_step = busy ? step : 3'd0;
+  assign select_part = (select_step == 3'd1) | (select_step == 3'd4);
+  assign select_high = select_step >= 3'd3;
+  assign select_gap = select_step == 3'd2;
 
   // Select the operand and digit of the step
   always_ff @(posedge clk) begin
@@ -84,11 +91,11 @@ module obs_solver_multiply (
       factor_high <= 1'b0;
       factor_part <= 1'b0;
     end else begin
-      factor <= ~(select_step[0] ? WIDTH'($signed(value_q)) : WIDTH'($signed(value_i)));
-      digit <= select_step[1] ? {1'b0, recip[16:9]} : recip[8:0];
-      factor_valid <= start | busy;
-      factor_high <= select_step[1];
-      factor_part <= select_step[0];
+      factor <= ~(select_part ? WIDTH'($signed(value_q)) : WIDTH'($signed(value_i)));
+      digit <= select_high ? {1'b0, recip[16:9]} : recip[8:0];
+      factor_valid <= (start | busy) & ~select_gap;
+      factor_high <= select_high;
+      factor_part <= select_part;
     end
   end
 
@@ -144,9 +151,38 @@ module obs_solver_multiply (
     end
   end
 
-  // Add the pair
-  // After a high digit the partial register holds product >> 9, and the
-  // low 9 bits of the product wait beside it.
+  // Add the pair in two halves
+  // The pair is split at bit 21 with the low carry registered, because the
+  // whole 42-bit add does not fit one cycle after placement. After a high
+  // digit the partial register holds product >> 9, and the low 9 bits of the
+  // product wait beside it.
+  localparam int LOW_BITS = 21;
+
+  logic [LOW_BITS:0]       half_low;
+  logic [WIDTH-1:LOW_BITS] half_sum;
+  logic [WIDTH-1:LOW_BITS] half_carry;
+  logic [8:0]              half_product_low;
+  logic                    half_valid;
+  logic                    half_part;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      half_low <= '0;
+      half_sum <= '0;
+      half_carry <= '0;
+      half_product_low <= '0;
+      half_valid <= 1'b0;
+      half_part <= 1'b0;
+    end else begin
+      half_low <= {1'b0, pair_sum[LOW_BITS-1:0]} + {1'b0, pair_carry[LOW_BITS-1:0]};
+      half_sum <= pair_sum[WIDTH-1:LOW_BITS];
+      half_carry <= pair_carry[WIDTH-1:LOW_BITS];
+      half_product_low <= pair_low;
+      half_valid <= pair_valid & pair_high;
+      half_part <= pair_part;
+    end
+  end
+
   logic [8:0] partial_low;
 
   always_ff @(posedge clk) begin
@@ -156,10 +192,10 @@ module obs_solver_multiply (
       product_valid <= 1'b0;
       product_part <= 1'b0;
     end else begin
-      product_valid <= pair_valid & pair_high;
-      product_part <= pair_part;
-      partial <= pair_sum + pair_carry;
-      partial_low <= pair_low;
+      product_valid <= half_valid;
+      product_part <= half_part;
+      partial <= {half_sum + half_carry + (WIDTH - LOW_BITS)'(half_low[LOW_BITS]), half_low[LOW_BITS-1:0]};
+      partial_low <= half_product_low;
     end
   end
 

@@ -12,16 +12,39 @@ module obs_solver_scale (
   output logic [31:0] result
 );
 
+  // Register the operands
+  // The shifter starts from registers, because the solver's operand select
+  // and the 65-bit shift do not fit one cycle together after placement.
+  // Counts above 64 give the same zero.
+  logic        operand_valid;
+  logic        operand_wide;
+  logic [6:0]  count;
+  logic [63:0] operand;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      operand_valid <= 1'b0;
+      operand_wide <= 1'b0;
+      count <= '0;
+      operand <= '0;
+    end else begin
+      operand_valid <= in_valid;
+      if (in_valid) begin
+        operand_wide <= wide;
+        count <= (shift > 7'd64) ? 7'd64 : shift;
+        operand <= value;
+      end
+    end
+  end
+
   // Shift twice the value, so that adding one and halving rounds half up
-  // for every count including zero. Counts above 64 give the same zero.
-  logic [6:0]         count;
+  // for every count including zero.
   logic signed [64:0] doubled;
   logic signed [64:0] shifted;
   logic               shifted_valid;
   logic               shifted_wide;
 
-  assign count = (shift > 7'd64) ? 7'd64 : shift;
-  assign doubled = {value, 1'b0};
+  assign doubled = {operand, 1'b0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -29,10 +52,10 @@ module obs_solver_scale (
       shifted_valid <= 1'b0;
       shifted_wide <= 1'b0;
     end else begin
-      shifted_valid <= in_valid;
-      if (in_valid) begin
+      shifted_valid <= operand_valid;
+      if (operand_valid) begin
         shifted <= doubled >>> count;
-        shifted_wide <= wide;
+        shifted_wide <= operand_wide;
       end
     end
   end
