@@ -1,0 +1,176 @@
+# Meadowlark-OBS implementation
+
+BUILD_DIR ?= build
+NUM_CORES ?= 8
+CPUS ?= 0-$(shell expr $(NUM_CORES) - 1)
+RTL_DIR ?= rtl
+PYTHON ?= python3
+
+FLOW_CONFIG := flow/config.mk
+FLOW_OUT := $(BUILD_DIR)/obs_analyzer
+RESULTS := $(FLOW_OUT)/results
+REPORTS := $(FLOW_OUT)/reports
+LOGS := $(FLOW_OUT)/logs
+STAMPS := $(FLOW_OUT)/stamps
+STAGE_KEY := scripts/stage_key.sh
+
+# Cells kept out of the design
+# The platform's list bars every cell below x1 and the clock gates. DFFHQx4 is added
+# because it has no scan twin. The scan flops stay usable, so repair can size them.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+# Synthesis maps without SLVT, so SLVT comes only from repair where paths need it,
+# which keeps it under its share of the cells.
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+# OpenROAD-flow-scripts, pinned to NUM_CORES cores
+# Results go to build/obs_analyzer, where the sign-off configuration reads them.
+ORFS := taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_OUT)) \
+	RESULTS_DIR=$(abspath $(RESULTS)) REPORTS_DIR=$(abspath $(REPORTS)) \
+	LOG_DIR=$(abspath $(LOGS)) OBJECTS_DIR=$(abspath $(FLOW_OUT)/objects) \
+	RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+# Stage inputs
+COMMON_INPUTS := $(addprefix $(FLOW_CONFIG):,Paths Design Constraints Macros Corners Library) \
+	flow/constraints/common.sdc flow/constraints/func.sdc flow/constraints/shift.sdc
+SYNTH_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Synthesis flow/scripts/synth_keep.tcl $(sort $(wildcard $(RTL_DIR)/*.sv))
+FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Layers $(FLOW_CONFIG):Floorplan \
+	$(RESULTS)/1_synth.odb $(RESULTS)/1_2_yosys.v $(REPORTS)/synth_stat.txt \
+	flow/scripts/floorplan.py flow/scripts/footprint.tcl flow/scripts/macro_place.tcl \
+	flow/scripts/scan_replace.tcl flow/scripts/pdn.tcl flow/scripts/pdn_check.tcl flow/scripts/layer_rc.tcl
+GLOBAL_PLACE_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Placement \
+	$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scripts/post_global_place.tcl \
+	flow/scripts/keepout_clear.tcl flow/scripts/input_registers.tcl flow/scripts/scan_stitch.tcl
+PLACE_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Placement \
+	$(RESULTS)/3_3_place_gp.odb flow/scripts/scan_enable.tcl flow/scripts/place_report.tcl \
+	flow/scripts/shift_hold.tcl
+CTS_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):CTS $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
+	flow/scripts/post_cts.tcl
+ROUTE_INPUTS = $(COMMON_INPUTS) $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
+FINAL_INPUTS = $(COMMON_INPUTS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+
+.PHONY: synth floorplan global-place place cts route final flow-ci flow-checks \
+	check-floorplan floorplan-cases clean-flow FORCE
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+global-place: $(STAMPS)/global_place.done
+place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+# Synthesis
+$(STAMPS)/synth.key: FORCE
+	@$(STAGE_KEY) $@ "$(SYNTH_DONT_USE)" $(SYNTH_INPUTS)
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.key
+	@echo "== synthesis"
+	$(ORFS) do-yosys-canonicalize do-yosys DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+	$(ORFS) do-1_synth
+	touch $@
+
+# Floorplan, macros, taps and power grid
+$(STAMPS)/floorplan.key: $(STAMPS)/synth.done FORCE
+	@$(STAGE_KEY) $@ "$(DONT_USE)" $(FLOORPLAN_INPUTS)
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key
+	@echo "== floorplan"
+	$(PYTHON) flow/scripts/floorplan.py --netlist $(RESULTS)/1_2_yosys.v \
+		--stat $(REPORTS)/synth_stat.txt --out $(FLOW_OUT)/floorplan
+	$(ORFS) do-floorplan
+	touch $@
+
+# Global placement and scan stitching
+$(STAMPS)/global_place.key: $(STAMPS)/floorplan.done FORCE
+	@$(STAGE_KEY) $@ "$(DONT_USE)" $(GLOBAL_PLACE_INPUTS)
+
+$(STAMPS)/global_place.done: $(STAMPS)/global_place.key
+	@echo "== global placement"
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# Resizing, detailed placement and the placement report
+$(STAMPS)/place.key: $(STAMPS)/global_place.done FORCE
+	@$(STAGE_KEY) $@ "$(DONT_USE)" $(PLACE_INPUTS)
+
+$(STAMPS)/place.done: $(STAMPS)/place.key
+	@echo "== detailed placement"
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/place_report.tcl) RUN_LOG_NAME_STEM=3_6_place_report
+	sed -n '/GRT-0096/,/^Total/p' $(LOGS)/3_6_place_report.log >>$(REPORTS)/3_place_summary.txt
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/shift_hold.tcl) RUN_LOG_NAME_STEM=3_7_shift_hold
+	touch $@
+
+# Clock tree, routing and final report, not tuned yet
+$(STAMPS)/cts.key: $(STAMPS)/place.done FORCE
+	@$(STAGE_KEY) $@ "$(DONT_USE)" $(CTS_INPUTS)
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.key
+	@echo "== clock tree"
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMPS)/route.key: $(STAMPS)/cts.done FORCE
+	@$(STAGE_KEY) $@ "$(DONT_USE)" $(ROUTE_INPUTS)
+
+$(STAMPS)/route.done: $(STAMPS)/route.key
+	@echo "== routing"
+	$(ORFS) do-route
+	touch $@
+
+$(STAMPS)/final.key: $(STAMPS)/route.done FORCE
+	@$(STAGE_KEY) $@ "$(DONT_USE)" $(FINAL_INPUTS)
+
+$(STAMPS)/final.done: $(STAMPS)/final.key
+	@echo "== final"
+	$(ORFS) do-finish do-gds
+	touch $@
+
+# CI: flow through global placement, then its checks
+flow-ci: $(STAMPS)/global_place.done
+	$(MAKE) --no-print-directory flow-checks PLACED_ODB=$(RESULTS)/3_3_place_gp.odb
+
+# Flow checks on a placed database, in both modes
+# A constraint that matches nothing only warns in OpenSTA, so the log is searched for it.
+PLACED_ODB ?= $(RESULTS)/3_place.odb
+flow-checks:
+	@for mode in func shift; do \
+		echo "== flow checks, $$mode mode"; \
+		OBS_MODE=$$mode OBS_CHECK_ODB=$(abspath $(PLACED_ODB)) \
+			$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/flow_check.tcl) \
+			RUN_LOG_NAME_STEM=flow_check_$$mode || exit 1; \
+		if grep -E "\[WARNING STA-[0-9]+\] (.*'[^']*' not found|.*clock not found|no valid objects)" \
+			$(LOGS)/flow_check_$$mode.log; then \
+			echo "flow checks: constraints above match nothing in $$mode mode"; exit 1; \
+		fi; \
+	done
+	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(PLACED_ODB)
+
+# Floorplan and scan targets
+check-floorplan:
+	taskset -c $(CPUS) openroad -python -exit tests/floorplan/check_floorplan.py \
+		--start $(RESULTS)/2_floorplan.odb --placed $(PLACED_ODB) --settings $(FLOW_CONFIG)
+
+floorplan-cases:
+	taskset -c $(CPUS) tests/floorplan/cases/run_cases.sh $(RESULTS)/2_floorplan.odb $(PLACED_ODB) \
+		$(FLOW_OUT)/floorplan-cases
+
+clean-flow:
+	rm -rf $(FLOW_OUT)
+
+# Checks of every landing
+.PHONY: ci model cases signoff-check
+ci:
+	NUM_CORES=$(NUM_CORES) tests/run_ci.sh
+
+model:
+	$(PYTHON) tests/model/run_model_tests.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Full sign-off run on the routed database
+signoff-check:
+	signoff run signoff/obs_analyzer.toml -j $(NUM_CORES)

@@ -1,0 +1,82 @@
+# Meadowlark-OBS flow settings
+
+# Paths
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR := $(abspath $(FLOW_DIR)/..)
+RTL_DIR ?= $(REPO_DIR)/rtl
+
+# Design
+export PLATFORM = asap7
+export DESIGN_NAME = obs_analyzer
+export DESIGN_NICKNAME = obs_analyzer
+
+# Constraints
+# The flow reads a copy of the mode file from its results folder,
+# so the shared constraints are found through OBS_CONSTRAINTS_DIR.
+export SDC_FILE = $(FLOW_DIR)/constraints/func.sdc
+export OBS_CONSTRAINTS_DIR = $(FLOW_DIR)/constraints
+export OBS_FUNC_SDC = $(FLOW_DIR)/constraints/func.sdc
+export OBS_SHIFT_SDC = $(FLOW_DIR)/constraints/shift.sdc
+
+# Macros
+OBS_MACROS = fakeram_256x128 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(OBS_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(OBS_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
+
+# Corners
+# The SRAMs have one typical view, which both corners read.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Library
+# LVT comes first, so flops and clock buffers are LVT. DONT_USE_CELLS is
+# given on make's command line, because the platform overwrites it here.
+export ASAP7_USE_VT = LVT RVT SLVT
+export OBS_SLVT_MAX_PCT = 28
+
+# Synthesis
+export VERILOG_FILES = $(RTL_DIR)/obs_pkg.sv \
+                       $(filter-out $(RTL_DIR)/obs_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+# The stock adder map (FAx1, HAxp5) and the ABC pass inside synth give slow arithmetic at this size.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_keep.tcl
+export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
+# The demux NCO tables are 256 x 32 ROMs, which map to logic.
+export SYNTH_MEMORY_MAX_BITS = 16384
+
+# Layers
+# M8 and M9 carry power only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Floorplan
+# flow/scripts/floorplan.py writes DIE_AREA and CORE_AREA, and the plan that the two scripts below follow.
+export OBS_FLOORPLAN_DIR = $(WORK_HOME)/floorplan
+-include $(OBS_FLOORPLAN_DIR)/floorplan.mk
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/footprint.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+export MACRO_PLACE_HALO = 3 3
+export MACRO_ROWS_HALO_X = 3
+export MACRO_ROWS_HALO_Y = 3
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_replace.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/pdn_check.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
+
+# Placement
+export OBS_SCAN_DIR = $(WORK_HOME)/scan
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/scan_enable.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# CTS
+# The SDC is read again once the tree exists, so port budgets follow the mean clock arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Checks run on every landing
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+NUM_CORES="${NUM_CORES:-8}"
+SIGNOFF_ONLY="${SIGNOFF_ONLY:-lock,design,bench,coverage,mutants}"
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+  local name="$1"
+  shift
+  echo "== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "-- $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "-- $name: FAIL"
+  fi
+}
+
+step "reference model" python3 tests/model/run_model_tests.py
+step "generated cases" python3 model/gen_cases.py --check
+for unit in tests/unit/*/run.sh; do
+  step "unit $(basename "$(dirname "$unit")")" env BUILD_DIR="build/unit/$(basename "$(dirname "$unit")")" bash "$unit"
+done
+step "four-state reset simulation" bash tests/xprop/run.sh
+step "signoff $SIGNOFF_ONLY" signoff run signoff/obs_analyzer.toml -j "$NUM_CORES" --only "$SIGNOFF_ONLY" --out build/signoff/ci
+step "flow through global placement, flow and floorplan checks" make flow-ci NUM_CORES="$NUM_CORES"
+step "floorplan check cases" make floorplan-cases
+step "signoff early" signoff run signoff/obs_analyzer.toml -j "$NUM_CORES" --early build/obs_analyzer/results/3_3_place_gp.odb
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
