@@ -11,6 +11,8 @@ standard-cell area without SRAMs.
 run                 stage       WNS (ps)       TNS (ps)             hold (ps)   overflow  DRC   area (um2)
 ==================  ==========  =============  ===================  ==========  ========  ====  ==========
 trial_place_l3      placement   -284.6         -57,973              -12.2       0         n/a   15,226
+place_r2            placement   -165.3         -11,634              -11.9       0         n/a   14,384
+place_r3            placement   -88.9          -3,775               -12.0       0         n/a   14,571
 ==================  ==========  =============  ===================  ==========  ========  ====  ==========
 
 Records
@@ -18,3 +20,5 @@ Records
 
 * ``trial_place_l3.rst``: first placement of the full design, which set the
   lane count and sent the long paths back to the RTL
+* ``place_r3.rst``: placement after two rounds of RTL pipelining, the
+  current figures

@@ -32,7 +32,7 @@ done
 step "four-state reset simulation" bash tests/xprop/run.sh
 step "signoff $SIGNOFF_ONLY" signoff run signoff/obs_analyzer.toml -j "$NUM_CORES" --only "$SIGNOFF_ONLY" --out build/signoff/ci
 step "flow through global placement, flow and floorplan checks" make flow-ci NUM_CORES="$NUM_CORES"
-step "floorplan check cases" make floorplan-cases
+step "floorplan check cases" make floorplan-cases PLACED_ODB=build/obs_analyzer/results/3_3_place_gp.odb
 step "signoff early" signoff run signoff/obs_analyzer.toml -j "$NUM_CORES" --early build/obs_analyzer/results/3_3_place_gp.odb
 
 echo
