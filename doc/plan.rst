@@ -320,11 +320,11 @@ phase                                      cycles                       at 3 lan
 =========================================  ===========================  =================
 capture                                    2,048 and 2 to leave         2,050
 demux and products, side by side           2,048 and the filter delay   2,077
-alignment                                  ceil(16/L) x 497 x 2         5,999
-accumulation                               ceil(90/L) x 512 x 2         30,726
-solve, two bands                           at most 6,000                about 4,300
+alignment                                  ceil(16/L) x 497 x 2         6,000
+accumulation                               ceil(90/L) x 512 x 2         30,729
+solve, two bands                           at most 6,000                about 5,000
 coefficient output                         24 beats                     about 30
-sum, workload run                                                       45,199
+sum, workload run                                                       46,016
 limit                                                                   59,333
 =========================================  ===========================  =================
 
@@ -388,4 +388,7 @@ capture 1, band store, reference, product self, product cross, accumulator),
 and the working-matrix SRAM stands on the accumulator. The lanes, the solver,
 the product builder and the demux filters sit in the band north of the SRAM
 row, east of the keep-out. The outline is fixed at RTL freeze from the
-measured area.
+measured area. At the current RTL (run ``place_r3``) synthesis gives 14,179
+um2 of cells without buffers and 13,333 flip-flops, so the die is 273.888 um
+by 171.180 um with the keep-out 54.8 um by 51.4 um, and the cells fill
+52.03% of the free area.
