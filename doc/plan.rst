@@ -371,6 +371,13 @@ own domain must not clear it either. The crossings are toggle
 handshakes with held data, described with the reset rules in the interface
 specification.
 
+The SRAM clock pins get about 40 ps less latency than the registers that
+drive their inputs, where the setup of the address, data and control inputs
+affords it. An SRAM input needs about 63 ps of hold at the fast corner
+against about 36 ps of clock-to-output, so a later SRAM clock would add to
+the hold buffers instead of saving them. The clock tree stage sets this and
+its run record reports the hold buffers.
+
 Floorplan
 ---------
 
