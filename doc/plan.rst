@@ -363,7 +363,10 @@ Clocks and resets
 ring at 100 MHz, asynchronous to ``clk``. In scan shift mode both run at
 100 MHz with ``scan_en`` at 1. Every control flip-flop is reset
 synchronously, each reset pin enters a reset synchronizer in its own domain,
-and every clock gate is forced open while its domain is in reset. Data
+and every clock gate is forced open while its domain is in reset. The gates
+take a registered copy of the core reset, so they open on the second cycle of
+the reset and close one cycle after it ends, and the reset's fan-out tree
+stays off the gate enables, whose clock arrives ahead of the registers. Data
 registers that are always loaded before they are read have no reset: the
 input registers at the pins and the held data of the crossings. The held
 data must not change while the other domain samples it, so a reset of its

@@ -517,11 +517,21 @@ module obs_analyzer
   // while the engine is idle.
   assign engine_enable = engine_active | clear_pulse;
 
+  // Hold the gates open through the core reset
+  // The gates take a copy of the reset one cycle late, from a register of its
+  // own, so the reset's fan-out tree stays off the gate enables. The gates then
+  // open on the second cycle of the reset and close one cycle after it.
+  logic gate_open;
+
+  always_ff @(posedge clk) begin
+    gate_open <= core_rst;
+  end
+
   obs_clock_gate u_front_gate (
     .clk         (clk),
     .enable      (front_active),
     .test_enable (scan_en),
-    .force_open  (core_rst),
+    .force_open  (gate_open),
     .gclk        (front_clk)
   );
 
@@ -529,7 +539,7 @@ module obs_analyzer
     .clk         (clk),
     .enable      (engine_enable),
     .test_enable (scan_en),
-    .force_open  (core_rst),
+    .force_open  (gate_open),
     .gclk        (engine_clk)
   );
 
@@ -537,7 +547,7 @@ module obs_analyzer
     .clk         (clk),
     .enable      (solver_active),
     .test_enable (scan_en),
-    .force_open  (core_rst),
+    .force_open  (gate_open),
     .gclk        (solver_clk)
   );
 
@@ -545,7 +555,7 @@ module obs_analyzer
     .clk         (clk),
     .enable      (back_active),
     .test_enable (scan_en),
-    .force_open  (core_rst),
+    .force_open  (gate_open),
     .gclk        (back_clk)
   );
 

@@ -11,8 +11,8 @@ module obs_clock_gate (
   logic cell_enable;
 
   // open the gate during the domain's reset
-  // Gated flip-flops must see their synchronous reset, so force_open is tied
-  // to the internal reset of the clock's domain.
+  // Gated flip-flops must see their synchronous reset, so force_open is held
+  // high while the clock's domain is in reset.
   assign cell_enable = enable | force_open;
 
   ICGx2_ASAP7_75t_L u_cell (

@@ -28,6 +28,10 @@ module obs_engine_sat_add (
   logic [18:0] sum_without;
   logic [18:0] sum_with;
   logic [27:0] old_high;
+  logic [27:0] high_up;
+  logic [27:0] high_down;
+  logic        at_max;
+  logic        at_min;
   logic        lane_sign;
 
   always_ff @(posedge clk) begin
@@ -37,6 +41,10 @@ module obs_engine_sat_add (
       sum_without <= '0;
       sum_with <= '0;
       old_high <= '0;
+      high_up <= '0;
+      high_down <= '0;
+      at_max <= 1'b0;
+      at_min <= 1'b0;
       lane_sign <= 1'b0;
     end else begin
       low_lower <= lower[17:0];
@@ -44,6 +52,10 @@ module obs_engine_sat_add (
       sum_without <= upper_without;
       sum_with <= upper_with[19:1];
       old_high <= old_sum[63:36];
+      high_up <= old_sum[63:36] + 28'd1;
+      high_down <= old_sum[63:36] - 28'd1;
+      at_max <= old_sum[63:36] == 28'h7ff_ffff;
+      at_min <= old_sum[63:36] == 28'h800_0000;
       lane_sign <= lane_sum[35];
     end
   end
@@ -57,26 +69,19 @@ module obs_engine_sat_add (
 
   // Step the upper 28 bits
   // Above bit 35 the addend is only copies of the lane sign, so the old sum
-  // steps by -1, 0 or +1. Both steps are formed alongside the carry pick.
+  // steps by -1, 0 or +1. Both steps and the limit tests are registered with
+  // the halves, so the second cycle only selects.
   logic        step_up;
   logic        step_down;
-  logic [27:0] high_up;
-  logic [27:0] high_down;
   logic [27:0] high;
 
   assign step_up = carry & ~lane_sign;
   assign step_down = ~carry & lane_sign;
-  assign high_up = old_high + 28'd1;
-  assign high_down = old_high - 28'd1;
   assign high = step_up ? high_up : step_down ? high_down : old_high;
 
   // Detect a step past either limit
-  logic at_max;
-  logic at_min;
   logic overflow;
 
-  assign at_max = old_high == 28'h7ff_ffff;
-  assign at_min = old_high == 28'h800_0000;
   assign overflow = (step_up & at_max) | (step_down & at_min);
 
   // Clamp toward the sign of the old sum

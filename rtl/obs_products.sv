@@ -90,6 +90,29 @@ module obs_products (
     return compress(sixth[0], sixth[1], fifth[1]);
   endfunction
 
+  // reduce nine rows and a carry-save pair to two
+  // The pair comes straight from registers, so it joins at the third level.
+  function automatic logic [1:0][31:0] reduce_eleven(input logic [8:0][31:0] rows,
+                                                     input logic [1:0][31:0] pair);
+    logic [1:0][31:0] first;
+    logic [1:0][31:0] second;
+    logic [1:0][31:0] third;
+    logic [1:0][31:0] fourth;
+    logic [1:0][31:0] fifth;
+    logic [1:0][31:0] sixth;
+    logic [1:0][31:0] seventh;
+    logic [1:0][31:0] eighth;
+    first = compress(rows[0], rows[1], rows[2]);
+    second = compress(rows[3], rows[4], rows[5]);
+    third = compress(rows[6], rows[7], rows[8]);
+    fourth = compress(first[0], first[1], second[0]);
+    fifth = compress(second[1], third[0], third[1]);
+    sixth = compress(fourth[0], fourth[1], fifth[0]);
+    seventh = compress(fifth[1], pair[0], pair[1]);
+    eighth = compress(sixth[0], sixth[1], seventh[0]);
+    return compress(eighth[0], eighth[1], seventh[1]);
+  endfunction
+
   // place the negation bit of digit j in bit 2j
   function automatic logic [15:0] negation_bits(input logic [7:0][2:0] digits);
     return {1'b0, digits[7][2], 1'b0, digits[6][2], 1'b0, digits[5][2], 1'b0, digits[4][2],
@@ -229,11 +252,14 @@ module obs_products (
   // reduce the square rows
   // The I square carries the rounding constant 2^14, which meets the
   // negation bit of digit 7 in bit 14, so bits 15 and 14 take their sum.
+  // The Q square takes in the I square's carry-save pair, so the sum of the
+  // two squares leaves the adder in one piece.
   logic             square_first;
   logic [31:0]      square_multiplicand;
   logic [15:0]      square_negation;
   logic [8:0][31:0] square_rows;
   logic [1:0][31:0] square_reduced;
+  logic [1:0][31:0] square_pair;
   logic             square_valid;
   logic             square_second;
   logic             square_band;
@@ -250,7 +276,9 @@ module obs_products (
     assign square_rows[digit] = partial_row(digit_booth[digit], square_multiplicand) << (2 * digit);
   end
 
-  assign square_reduced = reduce_nine(square_rows);
+  assign square_pair[0] = digit_second ? square_sum : 32'd0;
+  assign square_pair[1] = digit_second ? square_carry : 32'd0;
+  assign square_reduced = reduce_eleven(square_rows, square_pair);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -289,20 +317,14 @@ module obs_products (
   end
 
   // scaled magnitude, limited to 16 bits
-  // The I square waits a cycle for the Q square. Only (-32768, -32768)
-  // reaches the limit.
-  logic [31:0] first_square;
-  logic [31:0] magnitude_sum;
+  // Only (-32768, -32768) reaches the limit.
   logic        magnitude_valid;
   logic        magnitude_band;
   logic [15:0] magnitude;
   logic [15:0] magnitude0;
 
-  assign magnitude_sum = first_square + square_value;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      first_square <= '0;
       magnitude_valid <= 1'b0;
       magnitude_band <= 1'b0;
       magnitude <= '0;
@@ -310,11 +332,8 @@ module obs_products (
     end else begin
       magnitude_valid <= value_valid & value_second;
       magnitude_band <= value_band;
-      if (value_valid & ~value_second) begin
-        first_square <= square_value;
-      end
       if (value_valid & value_second) begin
-        magnitude <= magnitude_sum[31] ? 16'hFFFF : magnitude_sum[30:15];
+        magnitude <= square_value[31] ? 16'hFFFF : square_value[30:15];
       end
       if (magnitude_valid & ~magnitude_band) begin
         magnitude0 <= magnitude;
