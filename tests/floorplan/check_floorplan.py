@@ -20,6 +20,7 @@ OBSERVATION_REACH = 20.0
 CHAINS = 16
 RING_CHAIN = 15
 TOP_SIGNAL_LAYER = "M7"
+SLVT_LIMIT = 28.0
 LOW_LAYERS = ("M1", "M2", "M3", "M4", "M5")
 UPRIGHT = ("R0", "MX", "MY", "R180")
 SOUTH_ROW = ["u_capture0_ram", "u_capture1_ram", "u_band_store_ram", "u_reference_ram",
@@ -444,6 +445,17 @@ def check_chains(block):
     return problems
 
 
+@check("SLVT share")
+def check_slvt(block):
+    cells = [inst.getMaster().getName() for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and not is_physical(inst.getMaster())
+             and not inst.getMaster().getName().startswith(("FILLER", "DECAP", "TAPCELL"))]
+    slvt = sum(1 for name in cells if name.endswith("_SL"))
+    share = 100.0 * slvt / len(cells) if cells else 100.0
+    print(f"  SLVT cells {slvt} of {len(cells)}, {share:.1f}% (limit {SLVT_LIMIT:.0f}%)")
+    return [f"SLVT share {share:.1f}% over {SLVT_LIMIT:.0f}%"] if share > SLVT_LIMIT else []
+
+
 def main():
     parser = argparse.ArgumentParser(description="Holds the placed obs_analyzer to its floorplan and scan targets")
     parser.add_argument("--start", required=True, help="database after the floorplan, for utilization")
@@ -462,6 +474,7 @@ def main():
     check_srams(placed)
     check_observation(placed)
     check_chains(placed)
+    check_slvt(placed)
     failed = [name for name, problems in results if problems]
     print(f"Floorplan check: {len(results) - len(failed)} of {len(results)} checks pass")
     sys.exit(1 if failed else 0)

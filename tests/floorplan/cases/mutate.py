@@ -80,6 +80,17 @@ def break_chain(block):
     flop.findITerm("SI").disconnect()
 
 
+def many_slvt(block):
+    # Swap 30% of the logic cells to their SLVT twins
+    cells = [inst for inst in std_cells(block) if inst.getMaster().getName().endswith(("_L", "_R"))]
+    database = block.getDataBase()
+    for inst in cells[:int(0.3 * len(cells))]:
+        name = inst.getMaster().getName()
+        twin = database.findMaster(name[:name.rindex("_")] + "_SL")
+        if twin is not None:
+            inst.swapMaster(twin)
+
+
 CASES = {
     "utilization": shrink_logic,
     "outline": widen_die,
@@ -88,6 +99,7 @@ CASES = {
     "srams": swap_captures,
     "observation": move_observation_register,
     "chains": break_chain,
+    "slvt": many_slvt,
 }
 
 parser = argparse.ArgumentParser(description="Writes a bad copy of a database")

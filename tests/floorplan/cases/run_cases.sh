@@ -37,7 +37,7 @@ mutate() {
 expect_failure layer "routing layers" "$start" "$placed" "$here/wrong_layer.mk"
 mutate utilization "$start"
 expect_failure utilization "utilization at the start" "$work/utilization.odb" "$placed" "$settings"
-for case in outline keepout pins srams observation chains; do
+for case in outline keepout pins srams observation chains slvt; do
   mutate "$case" "$placed"
 done
 expect_failure outline "outline" "$start" "$work/outline.odb" "$settings"
@@ -46,6 +46,7 @@ expect_failure pins "pin sides" "$start" "$work/pins.odb" "$settings"
 expect_failure srams "SRAM orientation and order" "$start" "$work/srams.odb" "$settings"
 expect_failure observation "observation registers within reach" "$start" "$work/observation.odb" "$settings"
 expect_failure chains "scan chains" "$start" "$work/chains.odb" "$settings"
+expect_failure slvt "SLVT share" "$start" "$work/slvt.odb" "$settings"
 
-echo "Floorplan cases: $failures of 8 did not fail as expected"
+echo "Floorplan cases: $failures of 9 did not fail as expected"
 exit $((failures > 0))
