@@ -13,6 +13,8 @@ run                 stage       WNS (ps)       TNS (ps)             hold (ps)   
 trial_place_l3      placement   -284.6         -57,973              -12.2       0         n/a   15,226
 place_r2            placement   -165.3         -11,634              -11.9       0         n/a   14,384
 place_r3            placement   -88.9          -3,775               -12.0       0         n/a   14,571
+place_r4            placement   -27.7          -30.7                -11.8       0         n/a   14,649
+place_r5            placement   -23.2          -66.0                -11.7       0         n/a   14,654
 ==================  ==========  =============  ===================  ==========  ========  ====  ==========
 
 Records
@@ -20,5 +22,8 @@ Records
 
 * ``trial_place_l3.rst``: first placement of the full design, which set the
   lane count and sent the long paths back to the RTL
-* ``place_r3.rst``: placement after two rounds of RTL pipelining, the
-  current figures
+* ``place_r3.rst``: placement after two rounds of RTL pipelining
+* ``place_r5.rst``: placement after the last RTL cuts, within the placement
+  target (``place_r4`` is recorded there too)
+* ``cts_trial_r3.rst``: a trial clock tree and repair on the ``place_r3``
+  database, which tried the tree stage's scripts
