@@ -46,7 +46,7 @@ PLACE_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Placement \
 	$(RESULTS)/3_3_place_gp.odb flow/scripts/scan_enable.tcl flow/scripts/place_report.tcl \
 	flow/scripts/shift_hold.tcl
 CTS_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):CTS $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
-	flow/scripts/post_cts.tcl
+	flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/sram_clock.tcl
 ROUTE_INPUTS = $(COMMON_INPUTS) $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
 FINAL_INPUTS = $(COMMON_INPUTS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 
@@ -128,6 +128,25 @@ $(STAMPS)/final.done: $(STAMPS)/final.key
 	$(ORFS) do-finish do-gds
 	touch $@
 
+# Hand-off views: GDS, LEF abstract, a Liberty model per corner, netlist, SPEF and SDC
+# Each timing model is written in a session of its own, with only its corner loaded.
+VIEWS := $(FLOW_OUT)/views
+VIEW_CORNERS := slow typ fast
+
+.PHONY: views
+views: $(STAMPS)/final.done
+	mkdir -p $(VIEWS)
+	for corner in $(VIEW_CORNERS); do \
+		$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+			OBS_VIEW_DIR=$(abspath $(VIEWS)) || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/obs_analyzer.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/obs_analyzer.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/obs_analyzer.spef
+	cp flow/constraints/common.sdc flow/constraints/func.sdc flow/constraints/shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
+
 # CI: flow through global placement, then its checks
 flow-ci: $(STAMPS)/global_place.done
 	$(MAKE) --no-print-directory flow-checks PLACED_ODB=$(RESULTS)/3_3_place_gp.odb
@@ -161,7 +180,7 @@ clean-flow:
 	rm -rf $(FLOW_OUT)
 
 # Checks of every landing
-.PHONY: ci model cases signoff-check
+.PHONY: ci model cases
 ci:
 	NUM_CORES=$(NUM_CORES) tests/run_ci.sh
 
@@ -171,6 +190,20 @@ model:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# Full sign-off run on the routed database
-signoff-check:
-	signoff run signoff/obs_analyzer.toml -j $(NUM_CORES)
+# Sign-off: the block rebuilt to GDS and its views, the signoff command, then the project's own checks
+# Every step runs even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff
+signoff: views
+	@status=0; \
+	echo "== signoff"; \
+	signoff run signoff/obs_analyzer.toml -j $(NUM_CORES) || status=1; \
+	echo "== scan shift simulation"; \
+	tests/scan/run.sh $(RESULTS)/6_final.v $(FLOW_OUT)/scan/chains.txt $(FLOW_OUT)/scan-check || status=1; \
+	tests/scan/cases/run_cases.sh $(RESULTS)/6_final.v $(FLOW_OUT)/scan/chains.txt $(FLOW_OUT)/scan-cases || status=1; \
+	echo "== four-state reset simulation"; \
+	tests/xprop/run.sh || status=1; \
+	echo "== floorplan, layout and scan targets on the routed design"; \
+	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory floorplan-cases PLACED_ODB=$(RESULTS)/6_final.odb || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: passed"; fi; \
+	exit $$status

@@ -76,7 +76,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # CTS
-# The SDC is read again once the tree exists, so port budgets follow the mean clock arrival.
+# The tree is built from BUFx12f on M5 estimates, with the SRAM clock pins joined afterwards
+# OBS_SRAM_LEAD ps ahead of their input registers. The SDC is read again once the tree exists,
+# so port budgets follow the mean clock arrival.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export OBS_FLOW_SCRIPTS = $(FLOW_DIR)/scripts
+export OBS_SRAM_LEAD = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

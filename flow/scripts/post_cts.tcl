@@ -4,10 +4,43 @@
 # Port budgets count from the mean clock arrival, which exists only once the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(OBS_FUNC_SDC)
+
+# Free scan_en for the repairs
+# Functional mode holds scan_en at 0 and shift mode at 1. With the pin free, hold repair sees the
+# functional paths and the scan hops together, on the tree that both modes use. The flow's later
+# stages read this state from 4_cts.sdc, and sign-off reads the mode files.
+unset_case_analysis [get_ports scan_en]
+# Neither mode switches scan_en while its clocks run, so the pin itself is not timed.
+set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 
-# Repair setup and hold, then legalize
+# Join the SRAM clock pins to the register tree
+source $::env(OBS_FLOW_SCRIPTS)/sram_clock.tcl
+report_sram_clocks placed
+
+# Repair setup and hold at both corners, then legalize
+set block [ord::get_db_block]
+set before [llength [$block getInsts]]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+
+# Record the repair
+set summary [open $::env(REPORTS_DIR)/4_cts_summary.txt w]
+puts $summary [format "instances before repair  %7d" $before]
+puts $summary [format "instances after repair   %7d" [llength [$block getInsts]]]
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+puts $summary [format "hold buffers             %7d" $hold_buffers]
+foreach corner {slow fast} {
+  puts $summary [format "%-5s setup WNS %8.1f  TNS %10.1f  hold WNS %8.1f" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min]]
+}
+close $summary
+report_sram_clocks repaired

@@ -1,0 +1,224 @@
+# SRAM clock attachment
+
+# Each SRAM clock pin is fed by a short chain of BUFx12f from the ungated tree of clk. The tree net and
+# the chain length are chosen so that the pin's clock arrives OBS_SRAM_LEAD ps ahead of the mean of the
+# registers that drive the SRAM. An earlier SRAM clock adds to the hold of the SRAM inputs and to the
+# time of the read paths, and takes from the setup of the inputs, which have room.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lead $::env(OBS_SRAM_LEAD)
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+# Model a chain stage as one buffer and up to 80 um of M5
+set stage_length [expr {80 * $dbu}]
+set stage_delay 30.0
+
+# Collect the ungated tree of clk with each net's driver arrival and location
+# The search walks down from the port through buffers only and stops at the clock gates,
+# because the SRAMs run on the free-running clock.
+set tree_nets {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set driver_inst [$driver getInst]
+    set arrival [get_property [get_pins [$driver_inst getName]/Y] arrival_max_rise]
+    lassign [$driver_inst getLocation] x y
+    lappend tree_nets [list $net $arrival $x $y]
+  }
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    set inst [$sink getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+puts "sram_clock: [llength $tree_nets] nets in the ungated tree of clk"
+
+# Find the mean clock arrival of the registers that drive an SRAM
+proc sram_register_mean {sram_name} {
+  set inputs [get_pins -of_objects [get_cells $sram_name] -filter "direction == input"]
+  set sum 0.0
+  set count 0
+  foreach cell [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+    set clock_pin [get_pins -quiet [get_name $cell]/CLK]
+    if {$clock_pin eq ""} {
+      continue
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} {
+    error "sram_clock: no registers drive $sram_name"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Pick the tree net and chain length whose predicted arrival is nearest the target
+proc sram_pick {tree_nets pin_x pin_y target bias stage_length stage_delay} {
+  set best ""
+  set best_error 1e9
+  foreach candidate $tree_nets {
+    lassign $candidate net arrival x y
+    set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set stages [expr {max(1, int(ceil(double($length) / $stage_length)))}]
+    set predicted [expr {$arrival + $stages * $stage_delay + $bias}]
+    set error [expr {abs($predicted - $target)}]
+    if {$error < $best_error} {
+      set best [list $net $arrival $x $y $stages $predicted]
+      set best_error $error
+    }
+  }
+  return $best
+}
+
+# Build the chain from the tree net's driver to the pin
+# The chain runs along x at the driver's height, then along y in the channel beside the pin edge.
+proc sram_chain {block sram choice buffer_master} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $choice net arrival x0 y0 stages
+  set sram_name [$sram getName]
+  set clock_term [$sram findITerm clk]
+  set box [$clock_term getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set sram_box [$sram getBBox]
+  if {abs([$box xMin] - [$sram_box xMin]) < abs([$box xMax] - [$sram_box xMax])} {
+    set x1 [expr {[$sram_box xMin] - 5 * $dbu}]
+  } else {
+    set x1 [expr {[$sram_box xMax] + 4 * $dbu}]
+  }
+  set total [expr {abs($x1 - $x0) + abs($pin_y - $y0)}]
+  set input_net $net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set distance [expr {$total * $stage / $stages}]
+    if {$distance <= abs($x1 - $x0)} {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $distance}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($pin_y > $y0 ? 1 : -1) * ($distance - abs($x1 - $x0))}]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_${sram_name}_$stage]
+    set output_net [odb::dbNet_create $block sram_clock_${sram_name}_$stage]
+    $output_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output_net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set input_net $output_net
+  }
+  $clock_term connect $input_net
+}
+
+# Take a chain out again
+proc sram_unchain {block sram} {
+  set sram_name [$sram getName]
+  [$sram findITerm clk] disconnect
+  foreach inst [$block getInsts] {
+    if {[string match sram_clock_${sram_name}_* [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[string match sram_clock_${sram_name}_* [$net getName]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# Report the lead that each SRAM clock pin reached
+proc report_sram_clocks {step} {
+  set report [open $::env(REPORTS_DIR)/4_sram_clock.txt a]
+  puts $report "\nSRAM clock lead after $step, slow corner, ps"
+  puts $report [format "%-28s %10s %10s %10s" SRAM registers sram_clock lead]
+  dict for {sram_name mean} $::obs_sram_register_mean {
+    set arrival [get_property [get_pins $sram_name/clk] arrival_max_rise]
+    puts $report [format "%-28s %10.1f %10.1f %10.1f" $sram_name $mean $arrival [expr {$mean - $arrival}]]
+  }
+  close $report
+}
+
+# Choose and build the chains
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    if {[[$inst findITerm clk] getNet] ne "NULL"} {
+      error "sram_clock: the clock pin of [$inst getName] is still connected"
+    }
+    lappend srams $inst
+  }
+}
+set ::obs_sram_register_mean {}
+set report [open $::env(REPORTS_DIR)/4_sram_clock.txt w]
+puts $report "SRAM clock choice, slow corner, ps"
+puts $report [format "%-28s %10s %10s %10s %6s %10s %s" SRAM registers target net stages predicted "tree net"]
+set choices {}
+foreach sram $srams {
+  set sram_name [$sram getName]
+  set mean [sram_register_mean $sram_name]
+  dict set ::obs_sram_register_mean $sram_name $mean
+  set box [[$sram findITerm clk] getBBox]
+  set target [expr {$mean - $lead}]
+  set choice [sram_pick $tree_nets [$box xMin] [$box yMin] $target 0.0 $stage_length $stage_delay]
+  sram_chain $block $sram $choice $buffer_master
+  dict set choices $sram_name $choice
+  lassign $choice net arrival x y stages predicted
+  puts $report [format "%-28s %10.1f %10.1f %10.1f %6d %10.1f %s" $sram_name $mean $target $arrival $stages $predicted [$net getName]]
+}
+close $report
+detailed_placement
+estimate_parasitics -placement
+report_sram_clocks "first chains"
+
+# Correct the chains by their own error
+# Chains that share a tree net load each other, so the correction runs up to three rounds.
+set biases {}
+foreach sram $srams {
+  dict set biases [$sram getName] 0.0
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set report [open $::env(REPORTS_DIR)/4_sram_clock.txt a]
+  puts $report "\nSRAM clock correction $round, slow corner, ps"
+  set arrivals {}
+  foreach sram $srams {
+    set sram_name [$sram getName]
+    dict set arrivals $sram_name [get_property [get_pins $sram_name/clk] arrival_max_rise]
+  }
+  set corrected 0
+  foreach sram $srams {
+    set sram_name [$sram getName]
+    set mean [dict get $::obs_sram_register_mean $sram_name]
+    set target [expr {$mean - $lead}]
+    set arrival [dict get $arrivals $sram_name]
+    if {abs($arrival - $target) <= 15.0} {
+      continue
+    }
+    lassign [dict get $choices $sram_name] net net_arrival x y stages predicted
+    set bias [expr {[dict get $biases $sram_name] + $arrival - $predicted}]
+    dict set biases $sram_name $bias
+    sram_unchain $block $sram
+    set box [[$sram findITerm clk] getBBox]
+    set choice [sram_pick $tree_nets [$box xMin] [$box yMin] $target $bias $stage_length $stage_delay]
+    sram_chain $block $sram $choice $buffer_master
+    dict set choices $sram_name $choice
+    lassign $choice net net_arrival x y stages predicted
+    puts $report [format "%-28s arrival %6.1f, bias %6.1f, now %s with %d stages, predicted %6.1f" \
+      $sram_name $arrival $bias [$net getName] $stages $predicted]
+    incr corrected
+  }
+  close $report
+  if {$corrected == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
