@@ -381,6 +381,36 @@ against about 36 ps of clock-to-output, so a later SRAM clock would add to
 the hold buffers instead of saving them. The clock tree stage sets this and
 its run record reports the hold buffers.
 
+Clock tree
+----------
+
+The tree is built after placement in these steps:
+
+#. Clock wires are estimated with the M5 resistance and capacitance of the
+   kit, since the tree is routed on M5 and above. The platform's default
+   clock wire (51 ohm per um) is near M1.
+#. The SRAM clock pins are taken off ``clk``, so the tree builder does not
+   put them on a macro tree of their own.
+#. The tree builder makes one tree of BUFx12f for the ungated registers of
+   ``clk``, one below each of the four unit clock gates and one for
+   ``ring_clk``. The gates hang near the root, so their enable paths have
+   about 220 ps less than a register path. The registered reset copy keeps
+   those paths down to the sequencer's state decode.
+#. Each SRAM clock pin is fed by a chain of one to four BUFx12f from the
+   ungated tree, chosen from the tree nets by their arrival and distance so
+   that the pin's clock arrives 40 ps ahead of the mean of the registers
+   that drive the SRAM. The chains are measured and rebuilt up to three
+   times, because chains that share a tree net load each other.
+#. The constraints are read again, so the port budgets count from the
+   built tree's mean arrival, and setup and hold are repaired at the slow
+   and fast corners. ``scan_en`` is left free in this repair, so the scan
+   hops of shift mode get their hold buffers in the same pass. Nothing
+   switches ``scan_en`` while the clocks run, so the pin itself is not
+   timed.
+
+The constraints set no slew limit on clock paths. The measured leads,
+buffer counts and slacks are in the run records.
+
 Floorplan
 ---------
 
