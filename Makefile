@@ -198,7 +198,8 @@ signoff: views
 	echo "== signoff"; \
 	signoff run signoff/obs_analyzer.toml -j $(NUM_CORES) || status=1; \
 	echo "== scan shift simulation"; \
-	tests/scan/run.sh $(RESULTS)/6_final.v $(FLOW_OUT)/scan/chains.txt $(FLOW_OUT)/scan-check || status=1; \
+	SCAN_FULL=1 SCAN_RUN_LIMIT=1800 tests/scan/run.sh $(RESULTS)/6_final.v $(FLOW_OUT)/scan/chains.txt \
+		$(FLOW_OUT)/scan-check || status=1; \
 	tests/scan/cases/run_cases.sh $(RESULTS)/6_final.v $(FLOW_OUT)/scan/chains.txt $(FLOW_OUT)/scan-cases || status=1; \
 	echo "== four-state reset simulation"; \
 	tests/xprop/run.sh || status=1; \
