@@ -170,9 +170,8 @@ for {set chain 0} {$chain < [llength $ordered]} {incr chain} {
       incr x [lindex $entry 1]
       incr y [lindex $entry 2]
     }
-    set name "scan_enable_${chain}_$first"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_enable_buffer_${chain}_$first"]
+    set net [odb::dbNet_create $block "scan_enable_${chain}_$first"]
     [$buffer findITerm A] connect $scan_enable
     [$buffer findITerm Y] connect $net
     $buffer setLocation [expr {$x / [llength $run]}] [expr {$y / [llength $run]}]
