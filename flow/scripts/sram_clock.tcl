@@ -107,7 +107,7 @@ proc sram_chain {block sram choice buffer_master} {
       set x $x1
       set y [expr {$y0 + ($pin_y > $y0 ? 1 : -1) * ($distance - abs($x1 - $x0))}]
     }
-    set buffer [odb::dbInst_create $block $buffer_master sram_clock_${sram_name}_$stage]
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_${sram_name}_$stage]
     set output_net [odb::dbNet_create $block sram_clock_${sram_name}_$stage]
     $output_net setSigType CLOCK
     [$buffer findITerm A] connect $input_net
@@ -124,7 +124,7 @@ proc sram_unchain {block sram} {
   set sram_name [$sram getName]
   [$sram findITerm clk] disconnect
   foreach inst [$block getInsts] {
-    if {[string match sram_clock_${sram_name}_* [$inst getName]]} {
+    if {[string match sram_clock_buffer_${sram_name}_* [$inst getName]]} {
       odb::dbInst_destroy $inst
     }
   }
