@@ -48,9 +48,10 @@ PLACE_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Placement \
 CTS_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):CTS $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
 	flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/sram_clock.tcl
 ROUTE_INPUTS = $(COMMON_INPUTS) $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
-FINAL_INPUTS = $(COMMON_INPUTS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+REPAIR_INPUTS = $(COMMON_INPUTS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/scripts/route_repair.tcl
+FINAL_INPUTS = $(COMMON_INPUTS) $(RESULTS)/5_4_repair.odb $(RESULTS)/5_4_repair.sdc
 
-.PHONY: synth floorplan global-place place cts route final flow-ci flow-checks \
+.PHONY: synth floorplan global-place place cts route repair final flow-ci flow-checks \
 	check-floorplan floorplan-cases clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
@@ -59,6 +60,7 @@ global-place: $(STAMPS)/global_place.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+repair: $(STAMPS)/repair.done
 final: $(STAMPS)/final.done
 
 # Synthesis
@@ -103,7 +105,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.key
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/shift_hold.tcl) RUN_LOG_NAME_STEM=3_7_shift_hold
 	touch $@
 
-# Clock tree, routing and final report, not tuned yet
+# Clock tree
 $(STAMPS)/cts.key: $(STAMPS)/place.done FORCE
 	@$(STAGE_KEY) $@ "$(DONT_USE)" $(CTS_INPUTS)
 
@@ -120,12 +122,25 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 	$(ORFS) do-route
 	touch $@
 
-$(STAMPS)/final.key: $(STAMPS)/route.done FORCE
+# Repair of the last violations on the routed database, with extracted parasitics
+$(STAMPS)/repair.key: $(STAMPS)/route.done FORCE
+	@$(STAGE_KEY) $@ "$(DONT_USE)" $(REPAIR_INPUTS)
+
+$(STAMPS)/repair.done: $(STAMPS)/repair.key
+	@echo "== routed repair"
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair
+	touch $@
+
+# Final report and GDS
+# The repaired database stands in for the fill step's output, since the platform has no metal fill.
+$(STAMPS)/final.key: $(STAMPS)/repair.done FORCE
 	@$(STAGE_KEY) $@ "$(DONT_USE)" $(FINAL_INPUTS)
 
 $(STAMPS)/final.done: $(STAMPS)/final.key
 	@echo "== final"
-	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/5_4_repair.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_4_repair.sdc $(RESULTS)/6_1_fill.sdc
+	$(ORFS) do-6_final.sdc do-6_report do-gds
 	touch $@
 
 # Hand-off views: GDS, LEF abstract, a Liberty model per corner, netlist, SPEF and SDC
