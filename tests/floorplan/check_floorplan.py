@@ -320,7 +320,8 @@ def check_observation(block):
         registers = []
         frontier = [bterm.getNet()] if bterm.getNet() else []
         seen = set()
-        for _ in range(4):
+        # Follow the port buffer and the hold buffers that repair adds after the tree
+        for _ in range(16):
             following = []
             for net in frontier:
                 for iterm in net.getITerms():
