@@ -1,11 +1,12 @@
 Runs
 ====
 
-Each row is one run of the flow on the whole ``obs_analyzer``. Slack is at
-the slow corner with 5% OCV and 27 ps of setup uncertainty, from estimated
-wire parasitics before routing and ideal clocks before the tree. Overflow is
-the global router's, DRC the detailed router's violation count, and area the
-standard-cell area without SRAMs.
+Each row is one run of the flow on the whole ``obs_analyzer``. Setup slack is
+at the slow corner with 5% OCV and 27 ps of setup uncertainty. Placement rows
+use estimated wire parasitics and ideal clocks. Sign-off rows are signoff's
+own figures on extracted parasitics, with hold the worst over the corners.
+Overflow is the global router's, DRC the detailed router's violation count,
+and area the standard-cell area without SRAMs.
 
 ==================  ==========  =============  ===================  ==========  ========  ====  ==========
 run                 stage       WNS (ps)       TNS (ps)             hold (ps)   overflow  DRC   area (um2)
@@ -15,6 +16,7 @@ place_r2            placement   -165.3         -11,634              -11.9       
 place_r3            placement   -88.9          -3,775               -12.0       0         n/a   14,571
 place_r4            placement   -27.7          -30.7                -11.8       0         n/a   14,649
 place_r5            placement   -23.2          -66.0                -11.7       0         n/a   14,654
+route_p1            signoff     -13.3          -66.3                +2.9        0         0     15,288
 ==================  ==========  =============  ===================  ==========  ========  ====  ==========
 
 Records
@@ -25,5 +27,6 @@ Records
 * ``place_r3.rst``: placement after two rounds of RTL pipelining
 * ``place_r5.rst``: placement after the last RTL cuts, within the placement
   target (``place_r4`` is recorded there too)
+* ``route_p1.rst``: the first routed pass and whole sign-off run
 * ``cts_trial_r3.rst``: a trial clock tree and repair on the ``place_r3``
   database, which tried the tree stage's scripts
