@@ -81,7 +81,8 @@
       "+test=ring +seed=7",
       "+test=pivot",
       "+test=gap",
-      "+test=model"
+      "+test=model",
+      "+test=limits"
     ],
     "timescale": "1ns/1ps"
   },

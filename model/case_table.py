@@ -35,6 +35,13 @@ NARROW = dict(REALISTIC, bandwidth=(0.16, 0.16))
 
 LINEAR = dict(REALISTIC, path=LINEAR_PATHS)
 
+# Band 0 near the corners of its range with the sign flipped every slot, so
+# that the Gram entries of neighbouring taps fall by about 1.4e10 a capture.
+# Five such captures take them below -2^36, and a capture without the sign
+# flips brings them back above it.
+ALTERNATING = dict(REALISTIC, patterns=({"level": 30500, "spread": 1500, "alternate": True}, None))
+STEADY = dict(REALISTIC, patterns=({"level": 20000, "spread": 1500}, None))
+
 
 def with_delay(signal, band, delay):
     paths = [dict(path) for path in signal["path"]]
@@ -67,6 +74,16 @@ CASES = [
     {"name": "clear", "updates": 3, "schedule": "fixed", "freq": (16384, 49152),
      "signal": REALISTIC, "seed": 110, "clear_mask": 0b100,
      "signal_by_update": {1: with_delay(REALISTIC, 0, 7.0), 2: with_delay(REALISTIC, 0, 7.0)}},
+
+    # One reference slot of (55, 5) against a steady observation of
+    # (-2384, 8) at NCO 0 gives w = -2048 and a pivot of 2^16 in columns 0 to
+    # 3, so each c is exactly -32768 before the clamp.
+    {"name": "corner", "updates": 1, "schedule": "free", "freq": (0, 0),
+     "signal": REALISTIC, "seed": 112, "impulse": (100, (55, 5)), "obs_level": (-298, 1),
+     "clamps": ("c0", "c1", "c2", "c3"), "corners": ("c0", "c1", "c2", "c3")},
+    {"name": "negative_sums", "updates": 6, "schedule": "free", "freq": (16384, 49152),
+     "signal": ALTERNATING, "seed": 113, "signal_by_update": {5: STEADY},
+     "crossing": -(1 << 36)},
 ]
 
 

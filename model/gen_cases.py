@@ -93,8 +93,21 @@ def check_case(case, updates):
                 problems.append("references or observation do not reach full scale")
         for band in range(2):
             events = result["trace"][band]["saturations"]
-            if events:
-                problems.append("band %d solver clamps at %s" % (band, " ".join(events)))
+            if sorted(set(events)) != sorted(case.get("clamps", ())):
+                problems.append("band %d solver clamps at %s" % (band, " ".join(events) or "nothing"))
+            missing = set(case.get("corners", ())) - set(result["trace"][band]["corners"])
+            if missing:
+                problems.append("band %d misses the corner at %s" % (band, " ".join(sorted(missing))))
+
+    # Some I part of a sum must rise from below the level to it or above
+    if "crossing" in case:
+        level = case["crossing"]
+        crossed = any(old[0] < level <= new[0]
+                      for (_, before), (_, after) in zip(updates, updates[1:])
+                      for band in range(2)
+                      for old, new in zip(before["sums"][band], after["sums"][band]))
+        if not crossed:
+            problems.append("no sum rises across %d" % level)
     return problems
 
 

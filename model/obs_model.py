@@ -266,13 +266,17 @@ def rsqrt(value):
     return math.isqrt((1 << 46) // mantissa), exponent
 
 
-def scale_complex(value, factor, shift, events, name):
+def scale_complex(value, factor, shift, events, name, corners=None):
     out = []
     for part in value:
         exact = rnd(part * factor, shift)
         clamped = sym(exact, 16)
         if clamped != exact:
             events.append(name)
+
+        # Record a value in [-32768, -32767.5), which rounds to -32768 and still clamps
+        if corners is not None and (2 * part * factor) >> shift == -(1 << 16):
+            corners.append(name)
         out.append(clamped)
     return tuple(out)
 
@@ -286,17 +290,20 @@ def column_shift(diagonal):
 
 def solve(sums, load):
     """Returns (coef12, pivot_error, trace). The trace lists every clamped
-    value in "saturations" and the largest lane sum in "lane_peak"."""
+    value in "saturations", the values that lie in [-32768, -32767.5) before
+    rounding in "corners", and the largest lane sum in "lane_peak"."""
     gram = dict(zip(ENTRY_PAIRS, sums[:GRAM_ENTRIES]))
     cross = sums[GRAM_ENTRIES:ENTRIES]
     events = []
+    corners = []
     lane_peak = 0
 
     # Scale columns
     shifts = [column_shift(gram[j, j][0]) for j in range(COLUMNS)]
     scaled = [[None] * COLUMNS for _ in range(COLUMNS)]
     for (j, k), value in gram.items():
-        scaled[j][k] = scale_complex(value, 1, shifts[j] + shifts[k], events, "A%d,%d" % (j, k))
+        scaled[j][k] = scale_complex(value, 1, shifts[j] + shifts[k], events, "A%d,%d" % (j, k),
+                                      corners)
         if k != j:
             scaled[k][j] = conj(scaled[j][k])
 
@@ -305,11 +312,11 @@ def solve(sums, load):
     while not all(-(1 << 14) <= part >> (shifts[j] + common) < (1 << 14)
                   for j in range(COLUMNS) for part in cross[j]):
         common += 1
-    rhs = [scale_complex(cross[j], 1, shifts[j] + common, events, "w%d" % j)
+    rhs = [scale_complex(cross[j], 1, shifts[j] + common, events, "w%d" % j, corners)
            for j in range(COLUMNS)]
 
     trace = {"A": scaled, "s": shifts, "t": common, "w": rhs, "L": None,
-             "R": [], "e": [], "z": [], "c": [], "saturations": events,
+             "R": [], "e": [], "z": [], "c": [], "saturations": events, "corners": corners,
              "pivot_column": None}
 
     # Factor
@@ -331,7 +338,8 @@ def solve(sums, load):
             lane_peak = max(lane_peak, abs(products_sum[0]), abs(products_sum[1]))
             numerator = ((scaled[i][j][0] << 10) - products_sum[0],
                          (scaled[i][j][1] << 10) - products_sum[1])
-            lower[i][j] = scale_complex(numerator, recip, 20 + exponent, events, "L%d,%d" % (i, j))
+            lower[i][j] = scale_complex(numerator, recip, 20 + exponent, events, "L%d,%d" % (i, j),
+                                        corners)
 
     # Forward substitution
     forward = []
@@ -339,7 +347,8 @@ def solve(sums, load):
         products_sum = lane_sum((conj(lower[i][k]), forward[k]) for k in range(i))
         lane_peak = max(lane_peak, abs(products_sum[0]), abs(products_sum[1]))
         acc = ((rhs[i][0] << 8) - products_sum[0], (rhs[i][1] << 8) - products_sum[1])
-        forward.append(scale_complex(acc, recips[i], 20 + exponents[i], events, "z%d" % i))
+        forward.append(scale_complex(acc, recips[i], 20 + exponents[i], events, "z%d" % i,
+                                     corners))
 
     # Back substitution
     solution = [None] * COLUMNS
@@ -347,7 +356,8 @@ def solve(sums, load):
         products_sum = lane_sum((lower[k][i], solution[k]) for k in range(i + 1, COLUMNS))
         lane_peak = max(lane_peak, abs(products_sum[0]), abs(products_sum[1]))
         acc = ((forward[i][0] << 6) - products_sum[0], (forward[i][1] << 6) - products_sum[1])
-        solution[i] = scale_complex(acc, recips[i], 20 + exponents[i], events, "c%d" % i)
+        solution[i] = scale_complex(acc, recips[i], 20 + exponents[i], events, "c%d" % i,
+                                    corners)
 
     # Scale to Q8.24
     coefs = []

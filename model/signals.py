@@ -34,6 +34,16 @@ def band_reference(rng, bandwidth, level_dbfs, count):
     return filtered * (REF_FULL_SCALE * 10 ** (level_dbfs / 20) / rms)
 
 
+def corner_reference(rng, pattern, count):
+    """Samples near the corner level + level j, spread uniformly by the given
+    amount per part, with the sign flipped on every other slot if asked."""
+    parts = pattern["level"] + pattern["spread"] * rng.uniform(-1.0, 1.0, size=(2, count))
+    values = parts[0] + 1j * parts[1]
+    if pattern.get("alternate"):
+        values = values * (-1.0) ** np.arange(count)
+    return values
+
+
 def quantize(values, width):
     high = (1 << (width - 1)) - 1
     low = -(1 << (width - 1))
@@ -80,11 +90,16 @@ def carrier(freq, time0):
 def synthesize(rng, setup, time0, noise_rng=None):
     """One capture of both bands. setup holds per band "bandwidth", "level"
     and "path", and "freq", "obs_scale", "noise", "ref1_offset", "corners".
+    An entry of "patterns" replaces that band's noise with corner_reference().
     A separate noise_rng keeps the references of rng while the noise changes."""
     count = BAND_SAMPLES + 2 * HISTORY
     references = []
+    patterns = setup.get("patterns", (None, None))
     for band in range(2):
-        raw = band_reference(rng, setup["bandwidth"][band], setup["level"][band], count)
+        if patterns[band]:
+            raw = corner_reference(rng, patterns[band], count)
+        else:
+            raw = band_reference(rng, setup["bandwidth"][band], setup["level"][band], count)
         references.append(quantize(raw, 16))
 
     # Place full-scale corners in the captured references

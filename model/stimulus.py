@@ -34,6 +34,8 @@ def update_inputs(case, update):
 
     # Observation with gaps
     obs = signals.as_valid_list(synthesis["obs"])
+    if "obs_level" in case:
+        obs = [(1,) + tuple(case["obs_level"])] * obs_model.CAPTURE_SAMPLES
     gaps = case.get("obs_gaps", {}).get(update, ())
     for cycle, (sample_i, sample_q) in zip(gaps, garbage(rng, 12, len(gaps))):
         obs[cycle] = (0, sample_i, sample_q)
@@ -42,8 +44,11 @@ def update_inputs(case, update):
     refs = []
     for band in range(2):
         values = synthesis["refs"][band]
-        if case.get("zero_refs"):
+        if case.get("zero_refs") or "impulse" in case:
             values = np.zeros(obs_model.BAND_SAMPLES, dtype=complex)
+        if "impulse" in case:
+            slot, value = case["impulse"]
+            values[slot] = complex(*value)
         slots = signals.as_valid_list(values)
         stop = case.get("ref%d_stop" % band, {}).get(update)
         if stop is not None:

@@ -16,6 +16,10 @@ module obs_analyzer_tb;
   // Lane count that the throughput figure was written for
   localparam int MAC_LANES_EXPECTED = 3;
 
+  // Update time of the workload run in the schedule table, exact because
+  // every phase of a full update without a pivot failure has a fixed length
+  localparam longint WORKLOAD_CYCLES = 46016;
+
   // Register map
   localparam logic [9:0] ADDR_ID = 10'h000;
   localparam logic [9:0] ADDR_CTRL = 10'h001;
@@ -1526,9 +1530,13 @@ module obs_analyzer_tb;
     names.push_back("workload");
     run_cases(names);
     largest = 0;
-    for (int entry = 0; entry < entry_count; entry++)
+    for (int entry = 0; entry < entry_count; entry++) begin
       if (entry_cycles[entry] > largest)
         largest = entry_cycles[entry];
+      if (entry_cycles[entry] != WORKLOAD_CYCLES)
+        mismatch($sformatf("%s took %0d cycles, the schedule gives %0d", entry_text(entry),
+                           entry_cycles[entry], WORKLOAD_CYCLES));
+    end
     $display("FIGURE update_cycles %0d", largest);
     $display("FIGURE mac_lanes %0d", MAC_LANES_EXPECTED);
   endtask
@@ -2214,6 +2222,14 @@ module obs_analyzer_tb;
     run_cases(names);
   endtask
 
+  // Solver values at the clamp corner, and sums that fall below -2^36 and rise again
+  task automatic test_limits();
+    string names [$];
+    names.push_back("corner");
+    names.push_back("negative_sums");
+    run_cases(names);
+  endtask
+
   // Test selection and watchdogs
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2284,6 +2300,7 @@ module obs_analyzer_tb;
       "config_resets": test_config_resets();
       "ring": test_ring();
       "pivot": test_pivot();
+      "limits": test_limits();
       "gap": begin
         string names [$];
         names.push_back("gap");

@@ -427,6 +427,17 @@ def test_sums():
     sums, saturated = om.add_sums(old, [(3, -4)] * om.ENTRIES, True)
     check("an empty band takes the new sums", not saturated and sums[0] == (3, -4))
 
+    # Follow the neighbouring-tap entries of case negative_sums across -2^36
+    case = case_table.case("negative_sums")
+    level = case["crossing"]
+    history = [result["sums"][0] for _, result in stimulus.run_case(case)]
+    lowest = [min(entry[0] for entry in sums) for sums in history]
+    rising = [index for index, (before, after) in enumerate(zip(history[-2], history[-1]))
+              if before[0] < level <= after[0]]
+    check("band 0 sums fall below -2^36 and the last capture lifts %d back" % len(rising),
+          len(rising) > 0 and lowest[-2] > 2 * level,
+          "lowest I part per update %s" % " ".join("%.3g" % value for value in lowest))
+
 
 # Model cases
 
@@ -600,9 +611,20 @@ def test_cases_hold():
                   for event in trace["saturations"]]
         lowest = min(part for _, result in updates for trace in result["trace"]
                      for part in solver_parts(trace))
-        check("%s solver stays in range" % case["name"],
-              not events and lowest > -32767 and max(peaks) < 1 << 30,
-              "largest lane sum 2^%.1f, lowest value %d" % (math.log2(max(max(peaks), 1)), lowest))
+        if "clamps" not in case:
+            check("%s solver stays in range" % case["name"],
+                  not events and lowest > -32767 and max(peaks) < 1 << 30,
+                  "largest lane sum 2^%.1f, lowest value %d" % (math.log2(max(max(peaks), 1)), lowest))
+            continue
+
+        # A case built for the clamp reaches exactly its own corners
+        corners = [sorted(set(trace["corners"])) for _, result in updates for trace in result["trace"]]
+        check("%s solver clamps only at %s" % (case["name"], " ".join(case["clamps"])),
+              sorted(set(events)) == sorted(case["clamps"]) and lowest == -32767
+              and max(peaks) < 1 << 30, "clamped %s" % " ".join(sorted(set(events))))
+        check("%s values lie in [-32768, -32767.5) before the clamp" % case["name"],
+              all(band == sorted(case["corners"]) for band in corners),
+              "corners %s" % " / ".join(" ".join(band) for band in corners))
 
 
 def main():
