@@ -118,8 +118,9 @@ First review
        cell plan.
      - minor
      - The placed count that sets the lane count includes an estimate of
-       them.
-     - trial placement instance count
+       them, and the tree stage counts them.
+     - trial placement instance count, ``runs/route_p1.rst`` (3,867 after
+       the tree)
    * - R15
      - Alignment was counted as if lags split evenly over lanes.
      - minor
@@ -179,4 +180,4 @@ Second review
      - minor
      - SRAM clock pins get less latency than the registers that drive them,
        where the read paths afford it.
-     - clock tree run record
+     - ``runs/route_p1.rst`` (leads of 19 to 80 ps)
