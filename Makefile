@@ -49,7 +49,7 @@ CTS_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):CTS $(RESULTS)/3_place.odb $(RESULT
 	flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/sram_clock.tcl
 ROUTE_INPUTS = $(COMMON_INPUTS) $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
 REPAIR_INPUTS = $(COMMON_INPUTS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/scripts/route_repair.tcl
-FINAL_INPUTS = $(COMMON_INPUTS) $(RESULTS)/5_4_repair.odb $(RESULTS)/5_4_repair.sdc
+FINAL_INPUTS = $(COMMON_INPUTS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 
 .PHONY: synth floorplan global-place place cts route repair final flow-ci flow-checks \
 	check-floorplan floorplan-cases clean-flow FORCE
@@ -123,6 +123,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 	touch $@
 
 # Repair of the last violations on the routed database, with extracted parasitics
+# Not in the chain to the final database yet: its detailed routing stopped on a broken net.
 $(STAMPS)/repair.key: $(STAMPS)/route.done FORCE
 	@$(STAGE_KEY) $@ "$(DONT_USE)" $(REPAIR_INPUTS)
 
@@ -132,15 +133,12 @@ $(STAMPS)/repair.done: $(STAMPS)/repair.key
 	touch $@
 
 # Final report and GDS
-# The repaired database stands in for the fill step's output, since the platform has no metal fill.
-$(STAMPS)/final.key: $(STAMPS)/repair.done FORCE
+$(STAMPS)/final.key: $(STAMPS)/route.done FORCE
 	@$(STAGE_KEY) $@ "$(DONT_USE)" $(FINAL_INPUTS)
 
 $(STAMPS)/final.done: $(STAMPS)/final.key
 	@echo "== final"
-	cp $(RESULTS)/5_4_repair.odb $(RESULTS)/6_1_fill.odb
-	cp $(RESULTS)/5_4_repair.sdc $(RESULTS)/6_1_fill.sdc
-	$(ORFS) do-6_final.sdc do-6_report do-gds
+	$(ORFS) do-finish do-gds
 	touch $@
 
 # Hand-off views: GDS, LEF abstract, a Liberty model per corner, netlist, SPEF and SDC
