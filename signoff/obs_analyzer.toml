@@ -38,3 +38,18 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each into a two-stage reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_receive_transfer.acknowledge", "u_ctrl.u_send_report.request", "u_ring.u_receive_report.acknowledge", "u_ring.u_send_transfer.request"]
+reason = "request and acknowledge toggles of the two handshakes, each into a two-stage synchronizer of the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.u_sync_reset.stage[1]", "u_ring_reset.u_sync_reset.stage[1]"]
+reason = "each domain's internal reset, seen by the other domain through a synchronizer of its own, so that a reset of one side clears the other side of each handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.report_*", "u_ring.transfer_*"]
+reason = "held data of the status and transfer handshakes, stable from the request toggle until the acknowledge returns, and loaded on the other side only on the synchronized toggle"
