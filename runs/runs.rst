@@ -17,6 +17,7 @@ place_r3            placement   -88.9          -3,775               -12.0       
 place_r4            placement   -27.7          -30.7                -11.8       0         n/a   14,649
 place_r5            placement   -23.2          -66.0                -11.7       0         n/a   14,654
 route_p1            signoff     -13.3          -66.3                +2.9        0         0     15,288
+route_p2            signoff     -13.3          -66.3                +2.5        0         0     15,288
 ==================  ==========  =============  ===================  ==========  ========  ====  ==========
 
 Records
@@ -28,5 +29,7 @@ Records
 * ``place_r5.rst``: placement after the last RTL cuts, within the placement
   target (``place_r4`` is recorded there too)
 * ``route_p1.rst``: the first routed pass and whole sign-off run
+* ``route_p2.rst``: the second routed pass, whose netlist all of signoff's
+  checks could read, the current figures
 * ``cts_trial_r3.rst``: a trial clock tree and repair on the ``place_r3``
   database, which tried the tree stage's scripts
