@@ -62,6 +62,7 @@ module obs_coef_out
     .rst(rst),
     .in_valid(sending),
     .in_ready(skid_ready),
+    .in_ready_next(),
     .in_data(beat_word),
     .out_valid(coef_valid),
     .out_ready(coef_ready),

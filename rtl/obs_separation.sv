@@ -63,7 +63,21 @@ module obs_separation
   logic [6:0]  row;
   logic [1:0]  slot;
   logic        cross_step;
-  logic        advance;
+
+  // Stall copies
+  // The stall reaches about 1,600 enables, more than one net can drive in a
+  // cycle. Each group of pipeline registers takes its own registered copy,
+  // loaded with the next cycle's value, and the copies are kept apart
+  // through synthesis.
+  logic advance_control;
+  logic advance_operand;
+  logic advance_real;
+  logic advance_imag;
+  logic advance_product;
+  logic advance_linear;
+  logic advance_cross;
+  logic advance_resolve;
+  logic advance_sum;
 
   // Each sample takes eight steps, a linear and a cross product per tap.
   assign row = step[11:5];
@@ -105,7 +119,7 @@ module obs_separation
           end
         end
         RUN: begin
-          if (advance) begin
+          if (advance_control) begin
             step <= step + 12'd1;
             if (last_step & ~band) begin
               state <= PRIME;
@@ -139,7 +153,7 @@ module obs_separation
   logic [6:0] reference_row;
 
   assign prime_fetch = (state == PRIME) & (prime_count == 2'd0);
-  assign row_fetch = (state == RUN) & advance & (step[4:0] == 5'b11000) & (row != 7'd127);
+  assign row_fetch = (state == RUN) & advance_control & (step[4:0] == 5'b11000) & (row != 7'd127);
   assign fetch_reference = prime_fetch | row_fetch;
   assign reference_row = prime_fetch ? 7'd0 : row + 7'd1;
 
@@ -151,7 +165,7 @@ module obs_separation
   logic [10:0] observation_index;
   logic        observation_read;
 
-  assign observation_fetch = prime_fetch | ((state == RUN) & advance & (step[2:0] == 3'd0) & (step[11:3] != '1));
+  assign observation_fetch = prime_fetch | ((state == RUN) & advance_control & (step[2:0] == 3'd0) & (step[11:3] != '1));
   assign observation_index = prime_fetch ? {7'd0, lag} - 11'd1 : {2'd0, row, slot} + {7'd0, lag};
   assign observation_read = observation_fetch & ~observation_index[10] & ~observation_index[9];
 
@@ -269,7 +283,7 @@ module obs_separation
   always_ff @(posedge clk) begin
     if (rst) begin
       sample_select <= '0;
-    end else if ((state != RUN) | advance) begin
+    end else if ((state != RUN) | advance_control) begin
       sample_select <= tap_zero ? 16'd0 : 16'd1 << tap_source;
     end
   end
@@ -307,7 +321,7 @@ module obs_separation
     if (rst) begin
       coef_raw_i <= '0;
       coef_raw_q <= '0;
-    end else if ((state != RUN) | advance) begin
+    end else if ((state != RUN) | advance_control) begin
       coef_raw_i <= coef_word[63:43];
       coef_raw_q <= coef_word[31:11];
     end
@@ -349,7 +363,7 @@ module obs_separation
       op_sample <= '0;
       op_coef <= '0;
       op_observation <= '0;
-    end else if (advance) begin
+    end else if (advance_operand) begin
       op_valid <= state == RUN;
       op_first <= step[2:0] == 3'd0;
       op_last <= step[2:0] == 3'd7;
@@ -391,7 +405,7 @@ module obs_separation
       pair_last <= 1'b0;
       pair_cross <= 1'b0;
       pair_band <= 1'b0;
-    end else if (advance) begin
+    end else if (advance_linear) begin
       partial_valid <= op_valid;
       partial_first <= op_first;
       partial_last <= op_last;
@@ -408,7 +422,9 @@ module obs_separation
   obs_separation_product u_product (
     .clk(clk),
     .rst(rst),
-    .enable(advance),
+    .enable_real(advance_real),
+    .enable_imag(advance_imag),
+    .enable_pair(advance_product),
     .coef_i(op_coef[31:16]),
     .coef_q(op_coef[15:0]),
     .sample_i(op_sample[31:16]),
@@ -494,10 +510,8 @@ module obs_separation
       for (int part = 0; part < 2; part++) begin
         lin_i_pair[part] <= '0;
         lin_q_pair[part] <= '0;
-        imd_i_pair[part] <= '0;
-        imd_q_pair[part] <= '0;
       end
-    end else if (advance) begin
+    end else if (advance_linear) begin
       acc_valid <= pair_valid;
       acc_last <= pair_last;
       acc_band <= pair_band;
@@ -505,9 +519,21 @@ module obs_separation
         for (int part = 0; part < 2; part++) begin
           lin_i_pair[part] <= lin_i_next[part];
           lin_q_pair[part] <= lin_q_next[part];
-          imd_i_pair[part] <= imd_i_next[part];
-          imd_q_pair[part] <= imd_q_next[part];
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int part = 0; part < 2; part++) begin
+        imd_i_pair[part] <= '0;
+        imd_q_pair[part] <= '0;
+      end
+    end else if (advance_cross & pair_valid) begin
+      for (int part = 0; part < 2; part++) begin
+        imd_i_pair[part] <= imd_i_next[part];
+        imd_q_pair[part] <= imd_q_next[part];
       end
     end
   end
@@ -544,7 +570,7 @@ module obs_separation
         imd_i_high[part] <= '0;
         imd_q_high[part] <= '0;
       end
-    end else if (advance) begin
+    end else if (advance_resolve) begin
       half_valid <= acc_valid & acc_last;
       half_band <= acc_band;
       if (acc_valid & acc_last) begin
@@ -578,7 +604,7 @@ module obs_separation
       lin_q <= '0;
       imd_i <= '0;
       imd_q <= '0;
-    end else if (advance) begin
+    end else if (advance_sum) begin
       sum_valid <= half_valid;
       sum_band <= half_band;
       if (half_valid) begin
@@ -607,12 +633,49 @@ module obs_separation
   logic push1;
   logic ready0;
   logic ready1;
+  logic ready0_next;
+  logic ready1_next;
 
   assign push0 = sum_valid & ~sum_band;
   assign push1 = sum_valid & sum_band;
 
-  // stall everything while the finished sample cannot enter its stream
-  assign advance = ~sum_valid | (sum_band ? ready1 : ready0);
+  // Stall
+  // Everything stalls while the finished sample cannot enter its stream. The
+  // copies take the next value of ~sum_valid | ready of its band, so each
+  // equals that stall term in every cycle. Reset leaves sum_valid low, so
+  // they reset to 1.
+  logic sum_valid_next;
+  logic sum_band_next;
+  logic advance_next;
+
+  assign sum_valid_next = advance_control ? half_valid : sum_valid;
+  assign sum_band_next = advance_control ? half_band : sum_band;
+  assign advance_next = ~sum_valid_next | (sum_band_next ? ready1_next : ready0_next);
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      advance_control <= 1'b1;
+      advance_operand <= 1'b1;
+      advance_real <= 1'b1;
+      advance_imag <= 1'b1;
+      advance_product <= 1'b1;
+      advance_linear <= 1'b1;
+      advance_cross <= 1'b1;
+      advance_resolve <= 1'b1;
+      advance_sum <= 1'b1;
+    end else begin
+      advance_control <= advance_next;
+      advance_operand <= advance_next;
+      advance_real <= advance_next;
+      advance_imag <= advance_next;
+      advance_product <= advance_next;
+      advance_linear <= advance_next;
+      advance_cross <= advance_next;
+      advance_resolve <= advance_next;
+      advance_sum <= advance_next;
+    end
+  end
 
   obs_skid #(
     .WIDTH(128)
@@ -621,6 +684,7 @@ module obs_separation
     .rst(rst),
     .in_valid(push0),
     .in_ready(ready0),
+    .in_ready_next(ready0_next),
     .in_data(result),
     .out_valid(err0_valid),
     .out_ready(err0_ready),
@@ -634,6 +698,7 @@ module obs_separation
     .rst(rst),
     .in_valid(push1),
     .in_ready(ready1),
+    .in_ready_next(ready1_next),
     .in_data(result),
     .out_valid(err1_valid),
     .out_ready(err1_ready),

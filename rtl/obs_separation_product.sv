@@ -3,7 +3,9 @@
 module obs_separation_product (
   input  logic               clk,
   input  logic               rst,
-  input  logic               enable,
+  input  logic               enable_real,
+  input  logic               enable_imag,
+  input  logic               enable_pair,
 
   input  logic signed [15:0] coef_i,
   input  logic signed [15:0] coef_q,
@@ -89,16 +91,24 @@ module obs_separation_product (
         ii_low[part] <= '0;
         qq_high[part] <= '0;
         qq_low[part] <= '0;
+      end
+    end else if (enable_real) begin
+      {ii_high[1], ii_high[0]} <= half_product(coef_i, sample_i[15:8], 1'b1);
+      {ii_low[1], ii_low[0]} <= half_product(coef_i, sample_i[7:0], 1'b0);
+      {qq_high[1], qq_high[0]} <= half_product(coef_q, sample_q[15:8], 1'b1);
+      {qq_low[1], qq_low[0]} <= half_product(coef_q, sample_q[7:0], 1'b0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int part = 0; part < 2; part++) begin
         iq_high[part] <= '0;
         iq_low[part] <= '0;
         qi_high[part] <= '0;
         qi_low[part] <= '0;
       end
-    end else if (enable) begin
-      {ii_high[1], ii_high[0]} <= half_product(coef_i, sample_i[15:8], 1'b1);
-      {ii_low[1], ii_low[0]} <= half_product(coef_i, sample_i[7:0], 1'b0);
-      {qq_high[1], qq_high[0]} <= half_product(coef_q, sample_q[15:8], 1'b1);
-      {qq_low[1], qq_low[0]} <= half_product(coef_q, sample_q[7:0], 1'b0);
+    end else if (enable_imag) begin
       {iq_high[1], iq_high[0]} <= half_product(coef_i, sample_q[15:8], 1'b1);
       {iq_low[1], iq_low[0]} <= half_product(coef_i, sample_q[7:0], 1'b0);
       {qi_high[1], qi_high[0]} <= half_product(coef_q, sample_i[15:8], 1'b1);
@@ -167,7 +177,7 @@ module obs_separation_product (
       product_i_carry <= '0;
       product_q_sum <= '0;
       product_q_carry <= '0;
-    end else if (enable) begin
+    end else if (enable_pair) begin
       product_i_sum <= pair_i[0];
       product_i_carry <= pair_i[1];
       product_q_sum <= pair_q[0];

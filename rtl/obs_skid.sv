@@ -8,6 +8,7 @@ module obs_skid #(
 
   input  logic             in_valid,
   output logic             in_ready,
+  output logic             in_ready_next,
   input  logic [WIDTH-1:0] in_data,
 
   output logic             out_valid,
@@ -53,5 +54,8 @@ module obs_skid #(
   end
 
   assign in_ready = ~skid_valid;
+
+  // ready of the next cycle, for registered copies of a stall
+  assign in_ready_next = load | ~(skid_valid | in_valid);
 
 endmodule
