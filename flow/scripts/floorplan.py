@@ -17,6 +17,11 @@ KEEPOUT_HEIGHT = 0.30
 SRAM_HALO = 3.0
 WEST_CHANNEL_MIN = 5.0
 
+# Outline fixed at RTL freeze
+# 635 rows came from the frozen RTL's synthesized area at 52% of the free area. Later
+# netlists are sized against it and reported, but never move the die.
+FROZEN_ROWS = 635
+
 # SRAM wrappers from west to east along the south row, with the side their pins face
 # The read pins go to the top of the pin edge (MX or R180), next to the logic band north of the row.
 SOUTH_ROW = [
@@ -173,6 +178,9 @@ def main():
     # Free area is the die less the SRAMs with halos and the keep-out, and holds the cells after the scan swap.
     die_area = (sram_area + (cell_area + scan_growth) / TARGET_UTILIZATION) / (1 - KEEPOUT_WIDTH * KEEPOUT_HEIGHT)
     rows = round(math.sqrt(die_area / ASPECT) / ROW_HEIGHT)
+    if rows != FROZEN_ROWS:
+        print(f"floorplan: this netlist sizes the die at {rows} rows, the frozen outline has {FROZEN_ROWS}")
+    rows = FROZEN_ROWS
     height = rows * ROW_HEIGHT
     width = rows * ROW_HEIGHT * ASPECT
     if abs(width / SITE_WIDTH - round(width / SITE_WIDTH)) > 1e-6:
