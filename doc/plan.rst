@@ -356,6 +356,20 @@ six mixer products and four half-band filters), the MAC engine (about 39,000
 with its three lanes of about 8,100 each), the solver and the separation
 (about 13,000 each) and the product builder (about 7,000).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 8cb0036, and the outline with it (see
+Floorplan). The last change before the freeze came from the routed pass
+``route_p2``, where the stall of the separation pipeline drove about 1,600
+register enables from one gate and missed setup at SS by 13.3 ps. The stall
+is now registered in nine copies, one for each group of pipeline registers.
+Each copy is loaded with the stall's next value, so it equals the stall in
+every cycle.
+
+A later RTL change needs a reason from a report, a review or a failing test,
+and is listed here with that reason.
+
 Clocks and resets
 -----------------
 
@@ -427,8 +441,11 @@ one row along the south, ordered west to east by the data flow (capture 0,
 capture 1, band store, reference, product self, product cross, accumulator),
 and the working-matrix SRAM stands on the accumulator. The lanes, the solver,
 the product builder and the demux filters sit in the band north of the SRAM
-row, east of the keep-out. The outline is fixed at RTL freeze from the
-measured area. At the current RTL (run ``place_r3``) synthesis gives 14,179
-um2 of cells without buffers and 13,333 flip-flops, so the die is 273.888 um
-by 171.180 um with the keep-out 54.8 um by 51.4 um, and the cells fill
-52.03% of the free area.
+row, east of the keep-out.
+
+The outline is fixed at RTL freeze. The frozen RTL (commit 8cb0036)
+synthesizes to 14,269.6 um2 of cells and 13,412 flip-flops, so the die is
+274.320 um by 171.450 um (635 rows) with the keep-out 54.864 um by 51.570 um,
+and the cells after scan replacement fill 52.11% of the 29,262 um2 of free
+area. ``flow/scripts/floorplan.py`` holds these 635 rows and reports the row
+count that a later netlist would give.

@@ -74,6 +74,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/post_global_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scripts/scan_enable.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Repair aims 10% inside the slew and capacitance limits in every stage, because
+# routed wires came out longer than the estimates and left pins up to 5% over.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # CTS
 # The tree is built from BUFx12f on M5 estimates, with the SRAM clock pins joined afterwards

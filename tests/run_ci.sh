@@ -24,6 +24,21 @@ step() {
   fi
 }
 
+# Start the flow beside the simulations
+mkdir -p build
+flow_log=build/ci_flow.log
+echo "== flow through global placement, in the background (log in $flow_log)"
+make flow-ci NUM_CORES="$NUM_CORES" >"$flow_log" 2>&1 &
+flow_pid=$!
+
+# Wait for the flow and show its log
+flow_result() {
+  local status=0
+  wait "$flow_pid" || status=$?
+  cat "$flow_log"
+  return "$status"
+}
+
 step "reference model" python3 tests/model/run_model_tests.py
 step "generated cases" python3 model/gen_cases.py --check
 for unit in tests/unit/*/run.sh; do
@@ -31,7 +46,7 @@ for unit in tests/unit/*/run.sh; do
 done
 step "four-state reset simulation" bash tests/xprop/run.sh
 step "signoff $SIGNOFF_ONLY" signoff run signoff/obs_analyzer.toml -j "$NUM_CORES" --only "$SIGNOFF_ONLY" --out build/signoff/ci
-step "flow through global placement, flow and floorplan checks" make flow-ci NUM_CORES="$NUM_CORES"
+step "flow through global placement, flow and floorplan checks" flow_result
 step "floorplan check cases" make floorplan-cases PLACED_ODB=build/obs_analyzer/results/3_3_place_gp.odb
 step "signoff early" signoff run signoff/obs_analyzer.toml -j "$NUM_CORES" --early build/obs_analyzer/results/3_3_place_gp.odb
 

@@ -38,40 +38,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Buffer the scan ports
-# The chains are stitched after the flow buffers the ports, so the scan ports reach their
-# first and last flops directly. Each gets a BUFx4 beside its pin.
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {![regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain]} {
-    continue
-  }
-  set net [$bterm getNet]
-  set box [$bterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {[$box yMin] - 2 * $dbu}]
-  set buffer [odb::dbInst_create $block $buffer_master scan_${direction}_buffer_$chain]
-  set inner [odb::dbNet_create $block scan_${direction}_inner_$chain]
-  if {$direction eq "in"} {
-    foreach iterm [$net getITerms] {
-      $iterm connect $inner
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
-  } else {
-    foreach iterm [$net getITerms] {
-      $iterm connect $inner
-    }
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  odb::dbWire_destroy [$net getWire]
-}
-global_connect
-
 # Repair slew, capacitance and timing on the routed parasitics where they are kept
 repair_design_helper
 repair_timing_helper

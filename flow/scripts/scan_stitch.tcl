@@ -154,6 +154,41 @@ for {set chain 0} {$chain < [llength $ordered]} {incr chain} {
 close $order_file
 puts "Scan order written to $::env(OBS_SCAN_DIR)/chains.txt"
 
+# Buffer the scan ports
+# The flow buffers the ports before the chains exist, when scan_in is unread and scan_out
+# is tied, so each scan port that now meets a flop directly gets a BUFx4 beside its pin.
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[(\d+)\]$} [$bterm getName] -> direction chain]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_${direction}_buffer_$chain]
+  set port_net [odb::dbNet_create $block scan_${direction}_port_$chain]
+  if {$direction eq "in"} {
+    foreach iterm $iterms {
+      $iterm connect $port_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2 * $dbu}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "Scan ports: $port_buffers buffers added"
+
 # Drive SE through one buffer for each run of neighbouring flops on a chain
 # The chain order keeps a run together, so each buffer sits at the middle of its run.
 set scan_enable [[$block findBTerm scan_en] getNet]
