@@ -19,7 +19,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7
 
 # Mesh
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
+# Run M8 at half the M9 pitch, so that a strap crosses the middle of the working SRAM
+# and feeds its M7 straps there.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 5.4
 
 # Vias
@@ -35,5 +37,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM grid
 # The SRAM supply pins are M4 stripes across the macro, reached from the M5 straps above it.
 define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
-  -halo {3.0 3.0 3.0 3.0} -cells {fakeram_256x128 fakeram7_128x64}
+  -halo {3.0 3.0 3.0 3.0} -cells {fakeram_256x128}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# Working SRAM grid
+# The 128x64 SRAM draws half the power of a 256x128 on a quarter of its area, more than the thin M6
+# straps can carry sideways from M7 straps 21.6 um apart. Give it its own M7 straps at 5.4 um, which
+# replace the core M7 over the macro and its halo.
+define_pdn_grid -name sram_small -voltage_domains CORE -macro -orient {R0 R180 MX MY} \
+  -halo {3.0 3.0 3.0 3.0} -cells {fakeram7_128x64}
+add_pdn_stripe -grid sram_small -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.35
+add_pdn_connect -grid sram_small -layers {M4 M5}
+add_pdn_connect -grid sram_small -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram_small -layers {M7 M8}
