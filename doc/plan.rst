@@ -449,3 +449,37 @@ synthesizes to 14,269.6 um2 of cells and 13,412 flip-flops, so the die is
 and the cells after scan replacement fill 52.11% of the 29,262 um2 of free
 area. ``flow/scripts/floorplan.py`` holds these 635 rows and reports the row
 count that a later netlist would give.
+
+Power grid
+----------
+
+The grid is built by ``flow/scripts/pdn.tcl`` and judged with the block's own
+M9 straps as its supply pins, 13 for each rail. The SRAMs' estimated 8 mW
+(256x128) and 4 mW (128x64) and the cells' power on the workload make up the
+load. The limit is 2.5% of 0.7 V, or 17.5 mV, on each rail.
+
+=====  ==============  ===========  ======================================
+layer  width (um)      pitch (um)   role
+=====  ==============  ===========  ======================================
+M1-M2  0.018           0.54         rails on every row
+M5     0.12            5.4          straps, which also reach the SRAMs' M4
+                                    supply stripes
+M6     0.288           5.4          straps
+M7     0.544           21.6         straps, and 5.4 over the working SRAM
+M8     1.6             10.8         mesh
+M9     1.6             21.6         mesh and the block's supply pins
+=====  ==============  ===========  ======================================
+
+The working-matrix SRAM draws 4 mW on a quarter of the area of a 256x128
+SRAM, which is twice their power density. With M7 and M8 both at 21.6 um, half
+of its 18.1 mV drop (run ``route_p2``) was current running sideways along the
+thin M6 straps to the nearest M7 strap, 7 um off the macro. M8 was halved to
+10.8 um, so a strap crosses the middle of that SRAM, and the SRAM has its own
+M7 straps at 5.4 um. A model of the grid that reproduced the 18.1 mV of
+``route_p2`` gave 11.6 mV (1.66%) on VDD and 9.7 mV (1.38%) on VSS with the
+change, for 0.11% more M7 track length. Signals do not use M8, so its pitch
+costs no routing.
+
+The keep-out carries no power below M6. Its routing blockage covers M1 to M5,
+and the floorplan check (``make check-floorplan``) fails on any power or
+signal shape below M6 inside it.
