@@ -18,6 +18,7 @@ module obs_skid_tb;
 
   logic             in_valid;
   logic             in_ready;
+  logic             in_ready_next;
   logic [WIDTH-1:0] in_data;
   logic             out_valid;
   logic             out_ready;
@@ -30,6 +31,7 @@ module obs_skid_tb;
     .rst(rst),
     .in_valid(in_valid),
     .in_ready(in_ready),
+    .in_ready_next(in_ready_next),
     .in_data(in_data),
     .out_valid(out_valid),
     .out_ready(out_ready),
@@ -46,6 +48,8 @@ module obs_skid_tb;
   logic in_transfer;
   logic hold_valid;
   logic [WIDTH-1:0] hold_data;
+  logic             predicted;
+  logic             ready_predicted;
 
   int passed;
   int failed;
@@ -65,6 +69,11 @@ module obs_skid_tb;
 
     if (~rst & active) begin
       cycles++;
+
+      // compare in_ready with the value announced a cycle earlier
+      if (predicted & (in_ready != ready_predicted)) begin
+        fail("in_ready differs from the in_ready_next of the cycle before");
+      end
 
       // advance the source after an accepted beat
       if (in_transfer) begin
@@ -102,6 +111,8 @@ module obs_skid_tb;
       end
       hold_valid = out_valid & ~out_ready;
       hold_data = out_data;
+      predicted = 1'b1;
+      ready_predicted = in_ready_next;
     end
   end
 
@@ -121,6 +132,7 @@ module obs_skid_tb;
     cycles = 0;
     in_transfer = 1'b0;
     hold_valid = 1'b0;
+    predicted = 1'b0;
     in_valid = 1'b0;
 
     rst = 1'b1;
