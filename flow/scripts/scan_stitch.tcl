@@ -157,7 +157,6 @@ puts "Scan order written to $::env(OBS_SCAN_DIR)/chains.txt"
 # Buffer the scan ports
 # The flow buffers the ports before the chains exist, when scan_in is unread and scan_out
 # is tied, so each scan port that now meets a flop directly gets a BUFx4 beside its pin.
-# Every scan port buffer is kept from repair, which removed some in an earlier run.
 set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 set port_buffers 0
@@ -168,7 +167,6 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   set iterms [$net getITerms]
   if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
-    [[lindex $iterms 0] getInst] setDoNotTouch 1
     continue
   }
   set buffer [odb::dbInst_create $block $port_buffer_master scan_${direction}_buffer_$chain]
@@ -187,7 +185,6 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$box yMin] - 2 * $dbu}]
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
   incr port_buffers
 }
 puts "Scan ports: $port_buffers buffers added"
