@@ -14,6 +14,45 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 
+# Move each branch buffer of the tree to the middle of its loads
+# The tree builder leaves branch buffers at the points of its H-tree, and one was 109 um from
+# the 16 leaf buffers that it drives in the SRAM channels. Its 349 ps slew made those registers
+# 100 ps late, so their input ports needed 13 hold buffers each and missed setup.
+set block [ord::get_db_block]
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] || [string match clkbuf_leaf_* $name]} {
+    continue
+  }
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr loads
+  }
+  if {$loads < 2} {
+    continue
+  }
+  set x [expr {$x / $loads}]
+  set y [expr {$y / $loads}]
+  set box [$inst getBBox]
+  if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > 20 * [$block getDbUnitsPerMicron]} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "Clock tree: $moved branch buffers moved to the middle of their loads"
+detailed_placement
+estimate_parasitics -placement
+
 # Join the SRAM clock pins to the register tree
 source $::env(OBS_FLOW_SCRIPTS)/sram_clock.tcl
 report_sram_clocks placed
