@@ -410,6 +410,11 @@ The tree is built after placement in these steps:
    ``ring_clk``. The gates hang near the root, so their enable paths have
    about 220 ps less than a register path. The registered reset copy keeps
    those paths down to the sequencer's state decode.
+#. Every branch buffer that stands more than 20 um from the middle of its
+   loads is moved there and legalized. The tree builder leaves branch
+   buffers at the points of its H-tree, and one stood 109 um from its 16
+   leaf buffers in the SRAM channels, which clocked the reference input
+   registers 100 ps late (run ``route_p3``).
 #. Each SRAM clock pin is fed by a chain of one to four BUFx12f from the
    ungated tree, chosen from the tree nets by their arrival and distance so
    that the pin's clock arrives 40 ps ahead of the mean of the registers
@@ -477,7 +482,8 @@ thin M6 straps to the nearest M7 strap, 7 um off the macro. M8 was halved to
 10.8 um, so a strap crosses the middle of that SRAM, and the SRAM has its own
 M7 straps at 5.4 um. A model of the grid that reproduced the 18.1 mV of
 ``route_p2`` gave 11.6 mV (1.66%) on VDD and 9.7 mV (1.38%) on VSS with the
-change, for 0.11% more M7 track length. Signals do not use M8, so its pitch
+change, for 0.11% more M7 track length, and the sign-off run of ``route_p3``
+measured the same 1.66% and 1.38%. Signals do not use M8, so its pitch
 costs no routing.
 
 The keep-out carries no power below M6. Its routing blockage covers M1 to M5,

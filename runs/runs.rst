@@ -18,6 +18,8 @@ place_r4            placement   -27.7          -30.7                -11.8       
 place_r5            placement   -23.2          -66.0                -11.7       0         n/a   14,654
 route_p1            signoff     -13.3          -66.3                +2.9        0         0     15,288
 route_p2            signoff     -13.3          -66.3                +2.5        0         0     15,288
+route_p3 (placed)   placement   -13.5          -25.0                -11.9       0         n/a   14,634
+route_p3            signoff     -17.4          -61.4                -14.0       0         0     15,338
 ==================  ==========  =============  ===================  ==========  ========  ====  ==========
 
 Records
@@ -30,6 +32,9 @@ Records
   target (``place_r4`` is recorded there too)
 * ``route_p1.rst``: the first routed pass and whole sign-off run
 * ``route_p2.rst``: the second routed pass, whose netlist all of signoff's
-  checks could read, the current figures
+  checks could read
+* ``route_p3.rst``: the third routed pass on the frozen RTL and outline,
+  with the grid change that met IR drop and the clock tree's branch buffers
+  moved to their loads, the current figures
 * ``cts_trial_r3.rst``: a trial clock tree and repair on the ``place_r3``
   database, which tried the tree stage's scripts
