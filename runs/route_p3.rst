@@ -119,7 +119,10 @@ What failed
   lane 2. Repair at global routing aims 10% inside the limit and saw it
   inside.
 * ``clocks``: the clock pin of ``u_sequencer.start_solver`` has 76.8 ps of
-  slew at TT against 60 ps. It is the only one of 13,404 pins over.
+  slew at TT against 60 ps. It is the only one of 13,404 pins over. The
+  register hangs directly on the branch net ``clknet_3_1_0_clk_regs``
+  beside eight leaf buffers, 75 um from the branch buffer, so a buffer of
+  its own near the register is what it lacks.
 
 The project's own checks in ``make signoff`` all passed: the scan shift
 simulation through the 16 chains of the whole final netlist (16 of 16, and
