@@ -144,4 +144,8 @@ The SRAM views are typical only, so SRAM paths, power and IR drop are
 estimates. The DRC deck ran on a sample of the die's windows, as signoff
 draws them. The IR figures before the change (``route_p2``) and after
 (this run) are signoff's. The 1.66% predicted by the model of the grid
-matched, but that model itself is not part of the repository.
+matched, but that model itself is not part of the repository. The flow's
+own final report prints a much larger drop (89 mV on VDD, 111 mV in
+``route_p2``) from its stock analysis, with the flow's default activity and
+sources rather than the workload and the block's M9 pins. That difference
+was not examined.
