@@ -81,3 +81,9 @@ load_ff = 5.0
 figure = "update_budget_ratio"
 value = "bench_update_cycles / (160000 / bench_mac_lanes + 6000)"
 max = 1.0
+
+# outline fixed at RTL freeze: 274.320 x 171.450 um, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 47032.0
+max = 47032.3
