@@ -90,3 +90,20 @@ export OBS_SRAM_LEAD = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Setup is repaired 25 ps beyond the target after the tree and at global route. On the route_p3
+# database, the worst endpoints had up to 25 ps more slack on estimated wires than on extracted ones.
+export SETUP_SLACK_MARGIN = 25
+
+# Routed repair
+# Slew, capacitance, setup and hold are repaired on extracted wires, and every net is routed again.
+# New and changed nets carry no wire estimate in that step, and the new route moves wires by a few
+# ps, so setup and hold are repaired to a margin.
+export OBS_REPAIR_SETUP_MARGIN = 12
+export OBS_REPAIR_HOLD_MARGIN = 10
+
+# Final report
+# The stock static IR analysis in the final report runs at the slow corner with default switching
+# activity and its own source points, none of which is the block's case. Sign-off's analysis reads
+# the workload activity and feeds each rail at its M9 pins, so the stock one is switched off.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

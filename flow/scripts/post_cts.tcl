@@ -50,6 +50,98 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock tree: $moved branch buffers moved to the middle of their loads"
+
+# Move registers and gates off branch nets
+# The tree builder can hang a register straight on a branch net. After the branch buffers are moved,
+# such a register sits at the end of a long branch wire, one buffer earlier than its neighbours and
+# with a slow edge (77 ps at TT against the 60 ps limit), so it joins the nearest leaf below its branch.
+proc clock_tree_buffer {inst} {
+  return [string match clkbuf_* [$inst getName]]
+}
+proc branch_sinks {block} {
+  set sinks {}
+  foreach inst [$block getInsts] {
+    if {![clock_tree_buffer $inst]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set branch 0
+    set others {}
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst || ![$iterm isInputSignal]} {
+        continue
+      }
+      if {[clock_tree_buffer $load]} {
+        set branch 1
+      } elseif {![string match clkload* [$load getName]] && ![string match delaybuf* [$load getName]]} {
+        lappend others $iterm
+      }
+    }
+    if {$branch} {
+      lappend sinks {*}$others
+    }
+  }
+  return $sinks
+}
+proc leaf_buffers_below {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set children {}
+    foreach iterm [$current getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [clock_tree_buffer $load]} {
+        lappend children $load
+      }
+    }
+    foreach child $children {
+      set child_net [[$child findITerm Y] getNet]
+      set deeper 0
+      foreach iterm [$child_net getITerms] {
+        if {[$iterm isInputSignal] && [clock_tree_buffer [$iterm getInst]]} {
+          set deeper 1
+        }
+      }
+      if {$deeper} {
+        lappend pending $child_net
+      } else {
+        lappend leaves $child
+      }
+    }
+  }
+  return $leaves
+}
+set sinks [branch_sinks $block]
+set branch_sinks_before [llength $sinks]
+foreach iterm $sinks {
+  set sink [$iterm getInst]
+  set net [$iterm getNet]
+  lassign [$sink getLocation] sink_x sink_y
+  set nearest ""
+  set nearest_distance 0
+  foreach leaf [leaf_buffers_below $net] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "post_cts: no leaf buffer below [$net getName] for [$sink getName]"
+  }
+  $iterm disconnect
+  $iterm connect [[$nearest findITerm Y] getNet]
+  puts "Clock tree: [$sink getName] moved from [$net getName] to the leaf of [$nearest getName]"
+}
+set branch_sinks_after [llength [branch_sinks $block]]
+puts "Clock tree: registers and gates on branch nets, $branch_sinks_before before and $branch_sinks_after after"
+if {$branch_sinks_after != 0} {
+  error "post_cts: $branch_sinks_after registers or gates remain on branch nets"
+}
 detailed_placement
 estimate_parasitics -placement
 
@@ -76,6 +168,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts $summary [format "hold buffers             %7d" $hold_buffers]
+puts $summary [format "branch moves             %7d" $moved]
+puts $summary [format "branch net sinks before  %7d" $branch_sinks_before]
+puts $summary [format "branch net sinks after   %7d" $branch_sinks_after]
 foreach corner {slow fast} {
   puts $summary [format "%-5s setup WNS %8.1f  TNS %10.1f  hold WNS %8.1f" $corner \
     [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \

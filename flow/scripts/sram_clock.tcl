@@ -33,49 +33,36 @@ while {[llength $pending] > 0} {
       continue
     }
     set inst [$sink getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      lappend pending [[$inst findITerm Y] getNet]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    # Skip the tree builder's dummy loads, whose outputs are open
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend pending $output
     }
   }
 }
 puts "sram_clock: [llength $tree_nets] nets in the ungated tree of clk"
 
-# Find the mean clock arrival of the registers that drive an SRAM
-proc sram_register_mean {sram_name} {
-  set inputs [get_pins -of_objects [get_cells $sram_name] -filter "direction == input"]
-  set sum 0.0
-  set count 0
-  foreach cell [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
-    set clock_pin [get_pins -quiet [get_name $cell]/CLK]
-    if {$clock_pin eq ""} {
-      continue
-    }
-    set arrival [get_property $clock_pin arrival_max_rise]
-    if {$arrival eq ""} {
-      continue
-    }
-    set sum [expr {$sum + $arrival}]
-    incr count
-  }
-  if {$count == 0} {
-    error "sram_clock: no registers drive $sram_name"
-  }
-  return [expr {$sum / $count}]
-}
+source $::env(OBS_FLOW_SCRIPTS)/sram_report.tcl
 
 # Pick the tree net and chain length whose predicted arrival is nearest the target
-proc sram_pick {tree_nets pin_x pin_y target bias stage_length stage_delay} {
+# A chain may take up to three stages more than its length needs, which sets the lead finer.
+proc sram_pick {tree_nets pin_x pin_y target stage_length stage_delay} {
   set best ""
   set best_error 1e9
   foreach candidate $tree_nets {
     lassign $candidate net arrival x y
     set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set stages [expr {max(1, int(ceil(double($length) / $stage_length)))}]
-    set predicted [expr {$arrival + $stages * $stage_delay + $bias}]
-    set error [expr {abs($predicted - $target)}]
-    if {$error < $best_error} {
-      set best [list $net $arrival $x $y $stages $predicted]
-      set best_error $error
+    set shortest [expr {max(1, int(ceil(double($length) / $stage_length)))}]
+    for {set stages $shortest} {$stages <= $shortest + 3} {incr stages} {
+      set predicted [expr {$arrival + $stages * $stage_delay}]
+      set error [expr {abs($predicted - $target)}]
+      if {$error < $best_error} {
+        set best [list $net $arrival $x $y $stages $predicted]
+        set best_error $error
+      }
     }
   }
   return $best
@@ -168,7 +155,7 @@ foreach sram $srams {
   dict set ::obs_sram_register_mean $sram_name $mean
   set box [[$sram findITerm clk] getBBox]
   set target [expr {$mean - $lead}]
-  set choice [sram_pick $tree_nets [$box xMin] [$box yMin] $target 0.0 $stage_length $stage_delay]
+  set choice [sram_pick $tree_nets [$box xMin] [$box yMin] $target $stage_length $stage_delay]
   sram_chain $block $sram $choice $buffer_master
   dict set choices $sram_name $choice
   lassign $choice net arrival x y stages predicted
@@ -179,46 +166,65 @@ detailed_placement
 estimate_parasitics -placement
 report_sram_clocks "first chains"
 
-# Correct the chains by their own error
-# Chains that share a tree net load each other, so the correction runs up to three rounds.
-set biases {}
-foreach sram $srams {
-  dict set biases [$sram getName] 0.0
-}
-for {set round 1} {$round <= 3} {incr round} {
+# Correct each chain from its measured stage delay
+# Each round measures every chain, keeps the best one seen for each SRAM, and picks again with the
+# stage delay that the chain showed. Chains that share a tree net load each other, so this repeats.
+set tolerance 8.0
+set best {}
+for {set round 1} {$round <= 5} {incr round} {
   set report [open $::env(REPORTS_DIR)/4_sram_clock.txt a]
   puts $report "\nSRAM clock correction $round, slow corner, ps"
-  set arrivals {}
-  foreach sram $srams {
-    set sram_name [$sram getName]
-    dict set arrivals $sram_name [get_property [get_pins $sram_name/clk] arrival_max_rise]
-  }
   set corrected 0
   foreach sram $srams {
     set sram_name [$sram getName]
-    set mean [dict get $::obs_sram_register_mean $sram_name]
-    set target [expr {$mean - $lead}]
-    set arrival [dict get $arrivals $sram_name]
-    if {abs($arrival - $target) <= 15.0} {
+    set target [expr {[dict get $::obs_sram_register_mean $sram_name] - $lead}]
+    set arrival [get_property [get_pins $sram_name/clk] arrival_max_rise]
+    set error [expr {$arrival - $target}]
+    set choice [dict get $choices $sram_name]
+    if {![dict exists $best $sram_name] || abs($error) < abs([lindex [dict get $best $sram_name] 1])} {
+      dict set best $sram_name [list $choice $error]
+    }
+    if {abs($error) <= $tolerance} {
       continue
     }
-    lassign [dict get $choices $sram_name] net net_arrival x y stages predicted
-    set bias [expr {[dict get $biases $sram_name] + $arrival - $predicted}]
-    dict set biases $sram_name $bias
-    sram_unchain $block $sram
-    set box [[$sram findITerm clk] getBBox]
-    set choice [sram_pick $tree_nets [$box xMin] [$box yMin] $target $bias $stage_length $stage_delay]
-    sram_chain $block $sram $choice $buffer_master
-    dict set choices $sram_name $choice
     lassign $choice net net_arrival x y stages predicted
-    puts $report [format "%-28s arrival %6.1f, bias %6.1f, now %s with %d stages, predicted %6.1f" \
-      $sram_name $arrival $bias [$net getName] $stages $predicted]
+    set measured [expr {min(60.0, max(10.0, ($arrival - $net_arrival) / $stages))}]
+    set box [[$sram findITerm clk] getBBox]
+    set next [sram_pick $tree_nets [$box xMin] [$box yMin] $target $stage_length $measured]
+    if {[lindex $next 0] eq $net && [lindex $next 4] == $stages} {
+      continue
+    }
+    sram_unchain $block $sram
+    sram_chain $block $sram $next $buffer_master
+    dict set choices $sram_name $next
+    lassign $next net net_arrival x y stages predicted
+    puts $report [format "%-28s arrival %6.1f, off by %6.1f, stage %5.1f, now %s with %d stages, predicted %6.1f" \
+      $sram_name $arrival $error $measured [$net getName] $stages $predicted]
     incr corrected
   }
   close $report
   if {$corrected == 0} {
     break
   }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Go back to the best chain seen where the last one is worse
+set restored 0
+foreach sram $srams {
+  set sram_name [$sram getName]
+  set target [expr {[dict get $::obs_sram_register_mean $sram_name] - $lead}]
+  set error [expr {[get_property [get_pins $sram_name/clk] arrival_max_rise] - $target}]
+  lassign [dict get $best $sram_name] choice best_error
+  if {abs($error) > abs($best_error) + 1.0} {
+    sram_unchain $block $sram
+    sram_chain $block $sram $choice $buffer_master
+    dict set choices $sram_name $choice
+    incr restored
+  }
+}
+if {$restored > 0} {
   detailed_placement
   estimate_parasitics -placement
 }
