@@ -5,6 +5,8 @@ NUM_CORES ?= 8
 CPUS ?= 0-$(shell expr $(NUM_CORES) - 1)
 RTL_DIR ?= rtl
 PYTHON ?= python3
+# A Python with the klayout module, for the GDS checks
+PYTHON_EXE ?= python3
 
 FLOW_CONFIG := flow/config.mk
 FLOW_OUT := $(BUILD_DIR)/obs_analyzer
@@ -46,10 +48,11 @@ PLACE_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Placement \
 	$(RESULTS)/3_3_place_gp.odb flow/scripts/scan_enable.tcl flow/scripts/place_report.tcl \
 	flow/scripts/shift_hold.tcl
 CTS_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):CTS $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
-	flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/sram_clock.tcl
+	flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/sram_clock.tcl flow/scripts/sram_report.tcl
 ROUTE_INPUTS = $(COMMON_INPUTS) $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
-REPAIR_INPUTS = $(COMMON_INPUTS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/scripts/route_repair.tcl
-FINAL_INPUTS = $(COMMON_INPUTS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+REPAIR_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Routed\ repair $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
+	flow/scripts/route_repair.tcl flow/scripts/sram_report.tcl
+FINAL_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Final\ report $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc
 
 .PHONY: synth floorplan global-place place cts route repair final flow-ci flow-checks \
 	check-floorplan floorplan-cases clean-flow FORCE
@@ -122,43 +125,97 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 	$(ORFS) do-route
 	touch $@
 
-# Repair of the last violations on the routed database, with extracted parasitics
-# Not in the chain to the final database yet: its detailed routing stopped on a broken net.
+# Repair on the extracted wires of the routed database, then a new route
 $(STAMPS)/repair.key: $(STAMPS)/route.done FORCE
 	@$(STAGE_KEY) $@ "$(DONT_USE)" $(REPAIR_INPUTS)
 
 $(STAMPS)/repair.done: $(STAMPS)/repair.key
 	@echo "== routed repair"
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair \
+		OBS_REPAIR_INPUT=5_route OBS_REPAIR_OUTPUT=6_1_fill
 	touch $@
 
-# Final report and GDS
-$(STAMPS)/final.key: $(STAMPS)/route.done FORCE
+# Final report and GDS, from the repaired database
+$(STAMPS)/final.key: $(STAMPS)/repair.done FORCE
 	@$(STAGE_KEY) $@ "$(DONT_USE)" $(FINAL_INPUTS)
 
 $(STAMPS)/final.done: $(STAMPS)/final.key
 	@echo "== final"
-	$(ORFS) do-finish do-gds
+	$(ORFS) do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# Late kit update by ECO
+# A script builds the variant kit from the installed one, and the ECO runs on a copy of the frozen
+# final database with the variant as its platform. The frozen database stays as it is.
+ECO_OUT := $(BUILD_DIR)/eco
+ECO_PLATFORM := $(ECO_OUT)/platform
+ECO_RESULTS := $(ECO_OUT)/results
+ECO_STAMPS := $(ECO_OUT)/stamps
+ORFS_ECO := taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(ECO_OUT)) PLATFORM_DIR=$(abspath $(ECO_PLATFORM)) \
+	RESULTS_DIR=$(abspath $(ECO_RESULTS)) REPORTS_DIR=$(abspath $(ECO_OUT)/reports) \
+	LOG_DIR=$(abspath $(ECO_OUT)/logs) OBJECTS_DIR=$(abspath $(ECO_OUT)/objects) \
+	RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+ECO_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Routed\ repair $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc \
+	eco/replace_banned.tcl flow/scripts/route_repair.tcl flow/scripts/sram_report.tcl $(ECO_STAMPS)/kit.key
+
+.PHONY: eco variant-kit
+eco: $(ECO_STAMPS)/eco.done
+variant-kit: $(ECO_STAMPS)/kit.done
+
+# Variant kit and its test
+$(ECO_STAMPS)/kit.key: FORCE
+	@$(STAGE_KEY) $@ "" eco/variant_kit.py tests/eco/check_variant.py
+
+$(ECO_STAMPS)/kit.done: $(ECO_STAMPS)/kit.key
+	@echo "== variant kit"
+	rm -rf $(ECO_PLATFORM)
+	$(PYTHON) eco/variant_kit.py --out $(ECO_PLATFORM)
+	$(PYTHON) tests/eco/check_variant.py $(ECO_PLATFORM)
+	touch $@
+
+# Banned cells, repair on the variant's wires, a new route, the final report and GDS
+$(ECO_STAMPS)/eco.key: $(STAMPS)/final.done $(ECO_STAMPS)/kit.done FORCE
+	@$(STAGE_KEY) $@ "$(DONT_USE)" $(ECO_INPUTS)
+
+$(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.key
+	@echo "== ECO"
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/frozen.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/frozen.sdc
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/replace_banned.tcl) RUN_LOG_NAME_STEM=5_3_eco \
+		OBS_BANNED_CELLS=$(abspath $(ECO_PLATFORM))/banned_cells.txt
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair \
+		OBS_REPAIR_INPUT=5_3_eco OBS_REPAIR_OUTPUT=6_1_fill
+	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
 	touch $@
 
 # Hand-off views: GDS, LEF abstract, a Liberty model per corner, netlist, SPEF and SDC
 # Each timing model is written in a session of its own, with only its corner loaded.
-VIEWS := $(FLOW_OUT)/views
 VIEW_CORNERS := slow typ fast
 
-.PHONY: views
-views: $(STAMPS)/final.done
-	mkdir -p $(VIEWS)
+# Write the views of one database: ORFS command, results folder, views folder
+define write_views
+	mkdir -p $(3)
 	for corner in $(VIEW_CORNERS); do \
-		$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+		$(1) run RUN_SCRIPT=$(abspath flow/scripts/views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 			CORNERS=$$corner TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-			OBS_VIEW_DIR=$(abspath $(VIEWS)) || exit 1; \
+			OBS_VIEW_DIR=$(abspath $(3)) || exit 1; \
 	done
-	cp $(RESULTS)/6_final.gds $(VIEWS)/obs_analyzer.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/obs_analyzer.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/obs_analyzer.spef
-	cp flow/constraints/common.sdc flow/constraints/func.sdc flow/constraints/shift.sdc $(VIEWS)/
-	ls -l $(VIEWS)
+	cp $(2)/6_final.gds $(3)/obs_analyzer.gds
+	cp $(2)/6_final.v $(3)/obs_analyzer.v
+	cp $(2)/6_final.spef $(3)/obs_analyzer.spef
+	cp flow/constraints/common.sdc flow/constraints/func.sdc flow/constraints/shift.sdc $(3)/
+	ls -l $(3)
+endef
+
+.PHONY: views eco-views
+views: $(STAMPS)/final.done
+	$(call write_views,$(ORFS),$(RESULTS),$(FLOW_OUT)/views)
+
+eco-views: $(ECO_STAMPS)/eco.done
+	$(call write_views,$(ORFS_ECO),$(ECO_RESULTS),$(ECO_OUT)/views)
 
 # CI: flow through global placement, then its checks
 flow-ci: $(STAMPS)/global_place.done
@@ -203,21 +260,40 @@ model:
 cases:
 	$(PYTHON) model/gen_cases.py
 
-# Sign-off: the block rebuilt to GDS and its views, the signoff command, then the project's own checks
-# Every step runs even when an earlier one fails, and the target fails if any did.
+# Sign-off: both databases rebuilt to GDS with their views, the signoff command, then the project's own checks
+# Every step runs even when an earlier one fails, and the target fails if any did. The two signoff
+# runs share the cores side by side.
+SIGNOFF_JOBS = $(shell expr \( $(NUM_CORES) + 1 \) / 2)
+
 .PHONY: signoff
-signoff: views
+signoff: views eco-views
 	@status=0; \
-	echo "== signoff"; \
-	signoff run signoff/obs_analyzer.toml -j $(NUM_CORES) || status=1; \
-	echo "== scan shift simulation"; \
-	SCAN_FULL=1 SCAN_RUN_LIMIT=1800 tests/scan/run.sh $(RESULTS)/6_final.v $(FLOW_OUT)/scan/chains.txt \
-		$(FLOW_OUT)/scan-check || status=1; \
+	echo "== signoff, frozen and ECO databases"; \
+	signoff run signoff/obs_analyzer.toml -j $(SIGNOFF_JOBS) >$(FLOW_OUT)/signoff.log 2>&1 & frozen=$$!; \
+	signoff run signoff/obs_analyzer_eco.toml -j $(SIGNOFF_JOBS) >$(ECO_OUT)/signoff.log 2>&1 & eco=$$!; \
+	wait $$frozen || status=1; \
+	cat $(FLOW_OUT)/signoff.log; \
+	wait $$eco || status=1; \
+	cat $(ECO_OUT)/signoff.log; \
+	echo "== scan shift simulation, frozen and ECO netlists"; \
+	for netlist in $(RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v; do \
+		SCAN_FULL=1 SCAN_RUN_LIMIT=1800 tests/scan/run.sh $$netlist $(FLOW_OUT)/scan/chains.txt \
+			$$(dirname $$netlist)/../scan-check || status=1; \
+	done; \
 	tests/scan/cases/run_cases.sh $(RESULTS)/6_final.v $(FLOW_OUT)/scan/chains.txt $(FLOW_OUT)/scan-cases || status=1; \
 	echo "== four-state reset simulation"; \
 	tests/xprop/run.sh || status=1; \
-	echo "== floorplan, layout and scan targets on the routed design"; \
+	echo "== floorplan, layout and scan targets, frozen and ECO databases"; \
 	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan PLACED_ODB=$(ECO_RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory floorplan-cases PLACED_ODB=$(RESULTS)/6_final.odb || status=1; \
+	echo "== ECO exit checks"; \
+	$(PYTHON_EXE) tests/eco/check_banned.py --netlist $(RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v \
+		--gds $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds || status=1; \
+	taskset -c $(CPUS) openroad -python -exit tests/eco/check_frozen.py \
+		--frozen $(RESULTS)/6_final.odb --eco $(ECO_RESULTS)/6_final.odb || status=1; \
+	tests/eco/cases/run_exit_cases.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
+		$(ECO_OUT)/exit-cases || status=1; \
+	tests/eco/cases/run_variant_cases.sh $(ECO_PLATFORM) $(ECO_OUT)/variant-cases || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: passed"; fi; \
 	exit $$status

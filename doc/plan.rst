@@ -415,11 +415,22 @@ The tree is built after placement in these steps:
    buffers at the points of its H-tree, and one stood 109 um from its 16
    leaf buffers in the SRAM channels, which clocked the reference input
    registers 100 ps late (run ``route_p3``).
-#. Each SRAM clock pin is fed by a chain of one to four BUFx12f from the
-   ungated tree, chosen from the tree nets by their arrival and distance so
-   that the pin's clock arrives 40 ps ahead of the mean of the registers
-   that drive the SRAM. The chains are measured and rebuilt up to three
-   times, because chains that share a tree net load each other.
+#. Every register or clock gate that the tree builder hung directly on a
+   branch net is moved to the nearest leaf buffer below that branch. Such a
+   register is one buffer earlier than its neighbours, and once the branch
+   buffers are moved it sits at the end of a long branch wire with a slow
+   edge (77 ps at TT on ``u_sequencer.start_solver`` in run ``route_p3``,
+   against the 60 ps limit). The stage fails if one remains, and its summary
+   counts them before and after.
+#. Each SRAM clock pin is fed by a chain of BUFx12f from the ungated tree,
+   chosen from the tree nets by their arrival and distance so that the pin's
+   clock arrives 40 ps ahead of the mean of the registers that drive the
+   SRAM. A chain has at least one stage for each 80 um of its length and may
+   take up to three more, which sets the lead in steps of one stage. The
+   chains are measured and chosen again up to five times with the stage
+   delay that each chain showed, until every lead is within 8 ps, and the
+   best chain seen is kept for each SRAM. Chains that share a tree net load
+   each other, which is why this repeats.
 #. The constraints are read again, so the port budgets count from the
    built tree's mean arrival, and setup and hold are repaired at the slow
    and fast corners. ``scan_en`` is left free in this repair, so the scan
@@ -428,7 +439,46 @@ The tree is built after placement in these steps:
    timed.
 
 The constraints set no slew limit on clock paths. The measured leads,
-buffer counts and slacks are in the run records.
+buffer counts and slacks are in the run records. The leads are set on
+estimated clock wires, and the routed tree moved them by up to 20 ps in run
+``route_p3``. The routed repair reports the lead of every SRAM on the
+extracted wires and repairs the hold that is left.
+
+Routing and routed repair
+-------------------------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. From detailed
+placement on, repair splits every net of more than 32 loads. Without that
+limit, repair at placement left one BUFx10 driving 72 partial-product gates
+of a lane multiplier from operand bit ``b_q[7]``. Its slew was within the
+limit on estimated wires and 327 ps on the extracted ones (run
+``route_p3``). The limit is the flow's own and is set in its hooks, so
+sign-off reads no fan-out limit from the mode files.
+
+After detailed routing, ``make repair`` (``flow/scripts/route_repair.tcl``)
+extracts the routed wires as sign-off does, with the kit's rules and its via
+resistances, and reads the result at both corners. It then repairs slew and
+capacitance (10% margin), setup at the slow corner and hold at both corners,
+on those parasitics. New and changed nets carry no wire estimate in that
+session, so setup is repaired to a 12 ps margin and hold to 10 ps. Unchanged
+cells are locked while the new ones are legalized. Every signal net is then
+routed again from a fresh global route, the fill is placed, and the result
+is extracted once more for the stage's report (``5_4_repair.txt``), which
+also gives each SRAM's clock lead, worst input hold and worst read setup. A
+detailed route over the old wires of a repaired database stopped on broken
+nets (run ``route_p2``) and on millions of violations, so the new route
+covers every net. The stage's output is what the final report, the GDS and
+sign-off read.
+
+The flow's stock final report has its own static IR analysis, which gave
+89 mV (14.2%) on VDD in run ``route_p3`` where sign-off gave 11.6 mV (1.66%).
+Both feed the rail at the block's M9 pins, since the analysis uses a net's
+pins whatever source type it is given. The stock one runs at the slow corner
+(0.63 V) with the timer's default input activity, which
+gives 375 mW, 339 mW of it in logic. Sign-off runs at TT (0.7 V) on the
+workload's activity, 106 mW with 85 mW in the SRAMs' estimates. The stock
+analysis does not describe the block, so it is switched off in
+``flow/config.mk``, and the drop is judged by sign-off only.
 
 Floorplan
 ---------
@@ -489,3 +539,54 @@ costs no routing.
 The keep-out carries no power below M6. Its routing blockage covers M1 to M5,
 and the floorplan check (``make check-floorplan``) fails on any power or
 signal shape below M6 inside it.
+
+Late kit update
+---------------
+
+The late kit update bans every logic cell below x1 drive and every AOI and
+OAI gate of six or more inputs, and raises the wire capacitance of M1 to M5
+by 15%. It is taken by ECO on the frozen final database, which stays as it
+is, so ``make`` still rebuilds the frozen design.
+
+``eco/variant_kit.py`` builds the variant kit from the installed one into
+``build/eco/platform``, and nothing of it is committed. It finds the banned
+cells by query: the drive from the cell name (xp2, xp25, xp33, xp5, xp67 and
+xp75 are below x1) and the inputs from the Liberty pins. That gives 244
+cells, 61 in each of the L, R, SL and SRAM threshold-voltage sets, and all
+56 AOI and OAI gates of six or more inputs are among them. The script takes
+them out of every Liberty file, the cell LEFs and the flow's cell lists and
+maps. The adder map used HAxp5, which has no x1 twin, so the variant maps
+half adders to FAx1 with its carry input tied low. Physical-only cells
+(FILLER, FILLERxp5, DECAP and TAPCELL) are not logic cells and stay. M1 to
+M5 capacitance is scaled by exactly 1.15 in the layer RC (``setRC.tcl``) and
+in every capacitance table of the extraction rules whose wire lies on M1 to
+M5. Resistance and every layer above M5 stay as they are. The average
+signal and clock wire values of the layer RC are left alone, because the
+ECO repairs only on extracted and global-route parasitics, which use the
+per-layer values. ``tests/eco/check_variant.py`` holds the variant to this,
+and fails on a copy with one banned cell left or one layer unscaled.
+
+``make eco`` then runs these steps on a copy of the frozen final database,
+with the variant as the flow's platform:
+
+#. Every instance of a banned cell is replaced by the smallest drive of
+   the same function and pins at x1 or above (``eco/replace_banned.tcl``).
+   The frozen flow already keeps every drive below x1 out of the netlist,
+   so none is expected, and the step stops if one has no such twin.
+#. The routed repair of the frozen flow runs on the variant: extraction
+   with the variant's rules, repair of slew, capacitance, setup and hold,
+   a new route of every signal net, and fill.
+#. The final report writes the database, netlist and SPEF, and the GDS is
+   streamed with the variant's cells.
+
+SRAMs, pins, the keep-out and the outline are fixed throughout. The ECO
+changes no RTL and no test, so ``eco/`` holds no patch.
+``signoff/obs_analyzer_eco.toml`` signs off the result against the same
+limits, with the variant under ``[platform]`` and ``[[corner]]`` and the
+frozen database under ``[frozen]``. Two scripts of the project check the
+exit criteria that sign-off does not: ``tests/eco/check_banned.py`` counts
+banned cells in the netlist and in the GDS's cell references of both
+databases, and ``tests/eco/check_frozen.py`` compares every SRAM's master,
+origin and orientation, every pin shape, the keep-out's placement and
+routing blockages and the outline with the frozen database. Both run in
+``make signoff``, with bad copies that each must fail.
