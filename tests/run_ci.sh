@@ -13,14 +13,15 @@ failures=()
 step() {
   local name="$1"
   shift
+  local start=$SECONDS
   echo "== $name"
   if "$@"; then
     passed=$((passed + 1))
-    echo "-- $name: pass"
+    echo "-- $name: pass ($((SECONDS - start)) s, $SECONDS s into CI)"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "-- $name: FAIL"
+    echo "-- $name: FAIL ($((SECONDS - start)) s, $SECONDS s into CI)"
   fi
 }
 
@@ -31,11 +32,11 @@ echo "== flow through global placement, in the background (log in $flow_log)"
 make flow-ci NUM_CORES="$NUM_CORES" >"$flow_log" 2>&1 &
 flow_pid=$!
 
-# Wait for the flow and show its log
-flow_result() {
+# Wait for a background job and show its log
+job_result() {
   local status=0
-  wait "$flow_pid" || status=$?
-  cat "$flow_log"
+  wait "$1" || status=$?
+  cat "$2"
   return "$status"
 }
 
@@ -46,9 +47,16 @@ for unit in tests/unit/*/run.sh; do
 done
 step "four-state reset simulation" bash tests/xprop/run.sh
 step "signoff $SIGNOFF_ONLY" signoff run signoff/obs_analyzer.toml -j "$NUM_CORES" --only "$SIGNOFF_ONLY" --out build/signoff/ci
-step "flow through global placement, flow and floorplan checks" flow_result
-step "floorplan check cases" make floorplan-cases PLACED_ODB=build/obs_analyzer/results/3_3_place_gp.odb
-step "signoff early" signoff run signoff/obs_analyzer.toml -j "$NUM_CORES" --early build/obs_analyzer/results/3_3_place_gp.odb
+step "flow through global placement, flow and floorplan checks" job_result "$flow_pid" "$flow_log"
+
+# Run the checks of the placed design side by side
+placed=build/obs_analyzer/results/3_3_place_gp.odb
+make floorplan-cases PLACED_ODB="$placed" >build/ci_cases.log 2>&1 &
+cases_pid=$!
+signoff run signoff/obs_analyzer.toml -j "$NUM_CORES" --early "$placed" >build/ci_early.log 2>&1 &
+early_pid=$!
+step "floorplan check cases" job_result "$cases_pid" build/ci_cases.log
+step "signoff early" job_result "$early_pid" build/ci_early.log
 
 echo
 for name in "${failures[@]}"; do
