@@ -425,12 +425,15 @@ The tree is built after placement in these steps:
 #. Each SRAM clock pin is fed by a chain of BUFx12f from the ungated tree,
    chosen from the tree nets by their arrival and distance so that the pin's
    clock arrives 40 ps ahead of the mean of the registers that drive the
-   SRAM. A chain has at least one stage for each 80 um of its length and may
-   take up to three more, which sets the lead in steps of one stage. The
-   chains are measured and chosen again up to five times with the stage
-   delay that each chain showed, until every lead is within 8 ps, and the
-   best chain seen is kept for each SRAM. Chains that share a tree net load
-   each other, which is why this repeats.
+   SRAM. A chain has at least one stage for each 80 um of its length. The
+   chains are then measured up to six times. Each chain keeps its tap on the
+   tree and only its stage count changes, by the error over the stage delay
+   that the chain showed, so a correction moves one SRAM's clock alone. A
+   chain that is late at its shortest moves its tap to an earlier tree net.
+   The correction stops when every lead is within 8 ps, and the best chain
+   seen is kept for each SRAM. On the ``route_p3`` placement this brought
+   seven leads to 38 to 50 ps and one to 16 ps, where choosing tap and
+   length together each round had swung between 12 and 79 ps.
 #. The constraints are read again, so the port budgets count from the
    built tree's mean arrival, and setup and hold are repaired at the slow
    and fast corners. ``scan_en`` is left free in this repair, so the scan

@@ -11,7 +11,7 @@ set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 
 # Model a chain stage as one buffer and up to 80 um of M5
 set stage_length [expr {80 * $dbu}]
-set stage_delay 30.0
+set stage_delay 35.0
 
 # Collect the ungated tree of clk with each net's driver arrival and location
 # The search walks down from the port through buffers only and stops at the clock gates,
@@ -166,12 +166,21 @@ detailed_placement
 estimate_parasitics -placement
 report_sram_clocks "first chains"
 
-# Correct each chain from its measured stage delay
-# Each round measures every chain, keeps the best one seen for each SRAM, and picks again with the
-# stage delay that the chain showed. Chains that share a tree net load each other, so this repeats.
+# Correct each chain by its stage count
+# A chain keeps its tap on the tree and only its length in stages changes, so a correction moves
+# that SRAM's clock alone. The stage delay is measured on the chain itself. A chain that is late
+# at its shortest moves its tap to an earlier tree net. Up to six rounds run, and the best chain
+# seen for each SRAM is kept.
+proc tap_arrival {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [get_property [get_ports clk] arrival_max_rise]
+  }
+  return [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+}
 set tolerance 8.0
 set best {}
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   set report [open $::env(REPORTS_DIR)/4_sram_clock.txt a]
   puts $report "\nSRAM clock correction $round, slow corner, ps"
   set corrected 0
@@ -188,10 +197,24 @@ for {set round 1} {$round <= 5} {incr round} {
       continue
     }
     lassign $choice net net_arrival x y stages predicted
-    set measured [expr {min(60.0, max(10.0, ($arrival - $net_arrival) / $stages))}]
     set box [[$sram findITerm clk] getBBox]
-    set next [sram_pick $tree_nets [$box xMin] [$box yMin] $target $stage_length $measured]
-    if {[lindex $next 0] eq $net && [lindex $next 4] == $stages} {
+    set shortest [expr {max(1, int(ceil(double(abs($x - [$box xMin]) + abs($y - [$box yMin])) / $stage_length)))}]
+    set measured [expr {max(10.0, ($arrival - [tap_arrival $net]) / $stages)}]
+    set next_stages [expr {min($shortest + 8, max($shortest, $stages - int(round($error / $measured))))}]
+    if {$next_stages != $stages} {
+      set next [list $net $net_arrival $x $y $next_stages [expr {$arrival - ($stages - $next_stages) * $measured}]]
+    } elseif {$error > 0} {
+      set earlier {}
+      foreach candidate $tree_nets {
+        if {[lindex $candidate 1] < $net_arrival - 10.0} {
+          lappend earlier $candidate
+        }
+      }
+      if {[llength $earlier] == 0} {
+        continue
+      }
+      set next [sram_pick $earlier [$box xMin] [$box yMin] $target $stage_length $measured]
+    } else {
       continue
     }
     sram_unchain $block $sram
