@@ -1,7 +1,9 @@
 # Banned cell replacement
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design frozen.odb frozen.sdc
+# Read the database alone
+# The variant's Liberty has no banned cell, and the timer crashes when a master it cannot see is
+# swapped, so the swaps run on the database without the timer.
+read_db $::env(RESULTS_DIR)/frozen.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -102,5 +104,5 @@ if {$left != 0} {
   error "replace_banned: $left banned instances remain"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_3_eco.odb
+write_db $::env(RESULTS_DIR)/5_3_eco.odb
 file copy -force $::env(RESULTS_DIR)/frozen.sdc $::env(RESULTS_DIR)/5_3_eco.sdc
