@@ -49,7 +49,7 @@ PLACE_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Placement \
 	flow/scripts/shift_hold.tcl
 CTS_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):CTS $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
 	flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/sram_clock.tcl flow/scripts/sram_report.tcl
-ROUTE_INPUTS = $(COMMON_INPUTS) $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
+ROUTE_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Routing $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
 REPAIR_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Routed\ repair $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
 	flow/scripts/route_repair.tcl flow/scripts/sram_report.tcl
 FINAL_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Final\ report $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc
@@ -275,6 +275,16 @@ signoff: views eco-views
 	cat $(FLOW_OUT)/signoff.log; \
 	wait $$eco || status=1; \
 	cat $(ECO_OUT)/signoff.log; \
+	echo "== sign-off parasitics and IR results into the views"; \
+	for pair in obs_analyzer:$(FLOW_OUT)/views obs_analyzer_eco:$(ECO_OUT)/views; do \
+		run=build/signoff/$${pair%%:*}; views=$${pair#*:}; \
+		mkdir -p $$views/ir; \
+		cp $$run/parasitics/SS.spef $$run/parasitics/TT.spef $$run/parasitics/FF.spef $$views/ || status=1; \
+		cp $$run/ir/*.voltage.csv $$views/ir/ || status=1; \
+		$(PYTHON) -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"]["ir"]; \
+			print("\n".join(item["name"] + ": " + item["text"] for item in check["items"] if item["name"].startswith("drop/")))' \
+			$$run/report.json >$$views/ir/figures.txt || status=1; \
+	done; \
 	echo "== scan shift simulation, frozen and ECO netlists"; \
 	for netlist in $(RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v; do \
 		SCAN_FULL=1 SCAN_RUN_LIMIT=1800 tests/scan/run.sh $$netlist $(FLOW_OUT)/scan/chains.txt \

@@ -94,6 +94,11 @@ export HOLD_SLACK_MARGIN = 10
 # database, the worst endpoints had up to 25 ps more slack on estimated wires than on extracted ones.
 export SETUP_SLACK_MARGIN = 25
 
+# Routing
+# The first detailed route serves only the extraction of the routed repair, which routes every
+# net again, so it stops after its first pass and keeps the violations that later passes would mend.
+export DETAILED_ROUTE_END_ITERATION = 1
+
 # Routed repair
 # Slew, capacitance, setup and hold are repaired on extracted wires, and every net is routed again.
 # New and changed nets carry no wire estimate in that step, and the new route moves wires by a few
