@@ -217,6 +217,13 @@ views: $(STAMPS)/final.done
 eco-views: $(ECO_STAMPS)/eco.done
 	$(call write_views,$(ORFS_ECO),$(ECO_RESULTS),$(ECO_OUT)/views)
 
+# SRAM clock leads and timing on sign-off's parasitics of the final database
+.PHONY: sram-report
+sram-report:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/sram_final.tcl) RUN_LOG_NAME_STEM=6_sram \
+		OBS_SIGNOFF_DIR=$(abspath build/signoff/obs_analyzer)
+	cat $(REPORTS)/6_sram.txt
+
 # CI: flow through global placement, then its checks
 flow-ci: $(STAMPS)/global_place.done
 	$(MAKE) --no-print-directory flow-checks PLACED_ODB=$(RESULTS)/3_3_place_gp.odb

@@ -108,14 +108,15 @@ if {![design_is_routed]} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_repair_antennas.log
 
-# Fill and save before extraction, which drops the router's patches
+# Fill and save
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/$::env(OBS_REPAIR_OUTPUT).odb
 file copy -force $::env(RESULTS_DIR)/$::env(OBS_REPAIR_INPUT).sdc $::env(RESULTS_DIR)/$::env(OBS_REPAIR_OUTPUT).sdc
 
-# Record the result on fresh parasitics
-extract_and_read $::env(RESULTS_DIR)/5_4_repair_after.spef
-report_repair $summary_file after
-report_sram_timing $summary_file "routed repair"
+# Record the cell count
+# The final report and sign-off extract the new route, so it is not extracted again here.
+set report [open $summary_file a]
+puts $report "cells after the new route [llength [$block getInsts]] with fill"
+close $report
