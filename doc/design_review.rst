@@ -120,7 +120,9 @@ First review
      - The placed count that sets the lane count includes an estimate of
        them, and the tree stage counts them.
      - trial placement instance count, ``runs/route_p1.rst`` (3,867 after
-       the tree), ``runs/route_p3.rst`` (4,686 on the frozen RTL)
+       the tree), ``runs/route_p3.rst`` (4,686 on the frozen RTL),
+       ``runs/route_p4.rst`` (4,134 after the tree, 603 more in the routed
+       repair)
    * - R15
      - Alignment was counted as if lags split evenly over lanes.
      - minor
@@ -181,4 +183,6 @@ Second review
      - SRAM clock pins get less latency than the registers that drive them,
        where the read paths afford it.
      - ``runs/route_p1.rst`` (leads of 19 to 80 ps), ``runs/route_p3.rst``
-       (12 to 44 ps, one SRAM input 14 ps short of hold at FF)
+       (12 to 44 ps, one SRAM input 14 ps short of hold at FF),
+       ``runs/route_p4.rst`` (21 to 67 ps routed, every SRAM input meets
+       hold)

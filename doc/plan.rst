@@ -44,18 +44,18 @@ alignment, accumulation, solve, coefficient output and separation. While
 separation has finished, on the first cycle in which ``ref0_valid`` is high.
 The update phases and the memories that each phase uses are listed below.
 
-=====  ===================  ==============================  ====================================
-phase  name                 reads                           writes
-=====  ===================  ==============================  ====================================
-1      capture              ports                           capture 0 and 1, reference
-2      demux                capture 0 and 1, reference      band store, product self and cross
-3      alignment            reference, band store           lag registers
-4      accumulation         reference, products, band store accumulator
-5      solve                accumulator, working            working, coefficient registers
-6      coefficient output   coefficient registers           ``coef_*`` port
-7      separation           reference, product cross,       ``err0_*`` and ``err1_*`` ports
+=====  ===================  ================================  ====================================
+phase  name                 reads                             writes
+=====  ===================  ================================  ====================================
+1      capture              ports                             capture 0 and 1, reference
+2      demux                capture 0 and 1, reference        band store, product self and cross
+3      alignment            reference, band store             lag registers
+4      accumulation         reference, products, band store   accumulator
+5      solve                accumulator, working              working, coefficient registers
+6      coefficient output   coefficient registers             ``coef_*`` port
+7      separation           reference, product cross,         ``err0_*`` and ``err1_*`` ports
                             band store
-=====  ===================  ==============================  ====================================
+=====  ===================  ================================  ====================================
 
 The product builder runs during demux, because it reads only the reference
 store, which is complete when the capture ends.

@@ -1,5 +1,5 @@
 Parasitic correlation at global route (route_p3 database)
-=======================================================
+=========================================================
 
 Meadowlark-OBS (``obs_analyzer``, ASAP7, 909 ps) is repaired at global route (stage 5_1_grt) on the
 parasitics of ``estimate_parasitics -global_routing`` with the layer values of

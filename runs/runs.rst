@@ -8,19 +8,22 @@ own figures on extracted parasitics, with hold the worst over the corners.
 Overflow is the global router's, DRC the detailed router's violation count,
 and area the standard-cell area without SRAMs.
 
-==================  ==========  =============  ===================  ==========  ========  ====  ==========
-run                 stage       WNS (ps)       TNS (ps)             hold (ps)   overflow  DRC   area (um2)
-==================  ==========  =============  ===================  ==========  ========  ====  ==========
-trial_place_l3      placement   -284.6         -57,973              -12.2       0         n/a   15,226
-place_r2            placement   -165.3         -11,634              -11.9       0         n/a   14,384
-place_r3            placement   -88.9          -3,775               -12.0       0         n/a   14,571
-place_r4            placement   -27.7          -30.7                -11.8       0         n/a   14,649
-place_r5            placement   -23.2          -66.0                -11.7       0         n/a   14,654
-route_p1            signoff     -13.3          -66.3                +2.9        0         0     15,288
-route_p2            signoff     -13.3          -66.3                +2.5        0         0     15,288
-route_p3 (placed)   placement   -13.5          -25.0                -11.9       0         n/a   14,634
-route_p3            signoff     -17.4          -61.4                -14.0       0         0     15,338
-==================  ==========  =============  ===================  ==========  ========  ====  ==========
+==================  ==========  =============  ===================  ==========  ========  ======  ==========
+run                 stage       WNS (ps)       TNS (ps)             hold (ps)   overflow  DRC     area (um2)
+==================  ==========  =============  ===================  ==========  ========  ======  ==========
+trial_place_l3      placement   -284.6         -57,973              -12.2       0         n/a     15,226
+place_r2            placement   -165.3         -11,634              -11.9       0         n/a     14,384
+place_r3            placement   -88.9          -3,775               -12.0       0         n/a     14,571
+place_r4            placement   -27.7          -30.7                -11.8       0         n/a     14,649
+place_r5            placement   -23.2          -66.0                -11.7       0         n/a     14,654
+route_p1            signoff     -13.3          -66.3                +2.9        0         0       15,288
+route_p2            signoff     -13.3          -66.3                +2.5        0         0       15,288
+route_p3 (placed)   placement   -13.5          -25.0                -11.9       0         n/a     14,634
+route_p3            signoff     -17.4          -61.4                -14.0       0         0       15,338
+route_p4a           placement   -247.7         -70,149              -11.9       0         n/a     14,717
+route_p4 (routed)   extraction  +14.7          0                    -2.4        0         37,018  n/a
+route_p4            signoff     +14.9          0                    +2.2        0         0       15,352
+==================  ==========  =============  ===================  ==========  ========  ======  ==========
 
 Records
 -------
@@ -36,5 +39,12 @@ Records
 * ``route_p3.rst``: the third routed pass on the frozen RTL and outline,
   with the grid change that met IR drop and the clock tree's branch buffers
   moved to their loads, the current figures
+* ``rc_correlation.rst``: the global-route estimate against the extraction
+  on the ``route_p3`` database, which set the 25 ps setup margin of the
+  repairs before routing
+* ``route_p4.rst``: the fourth routed pass, the first through the routed
+  repair, with setup and hold met at every corner (``route_p4a`` is its
+  start with a fan-out limit, and ``route_p4 (routed)`` the repair stage's
+  extraction of the first route, before its repair)
 * ``cts_trial_r3.rst``: a trial clock tree and repair on the ``place_r3``
   database, which tried the tree stage's scripts
