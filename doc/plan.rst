@@ -416,12 +416,14 @@ The tree is built after placement in these steps:
    leaf buffers in the SRAM channels, which clocked the reference input
    registers 100 ps late (run ``route_p3``).
 #. Every register or clock gate that the tree builder hung directly on a
-   branch net is moved to the nearest leaf buffer below that branch. Such a
-   register is one buffer earlier than its neighbours, and once the branch
-   buffers are moved it sits at the end of a long branch wire with a slow
-   edge (77 ps at TT on ``u_sequencer.start_solver`` in run ``route_p3``,
-   against the 60 ps limit). The stage fails if one remains, and its summary
-   counts them before and after.
+   branch net gets a BUFx12f of its own beside it, driven from that branch
+   net. Such a register is one buffer earlier than its neighbours, and once
+   the branch buffers are moved it sits at the end of a long branch wire
+   with a slow edge (77 ps at TT on ``u_sequencer.start_solver`` in run
+   ``route_p3``, against the 60 ps limit). Moved to the nearest leaf below
+   its branch instead, it was 86 um from that leaf's buffer and still had
+   70.5 ps (run ``route_p4``). The stage fails if one remains on a branch
+   net, and its summary counts them before and after.
 #. Each SRAM clock pin is fed by a chain of BUFx12f from the ungated tree,
    chosen from the tree nets by their arrival and distance so that the pin's
    clock arrives 40 ps ahead of the mean of the registers that drive the

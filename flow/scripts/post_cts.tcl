@@ -51,10 +51,12 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: $moved branch buffers moved to the middle of their loads"
 
-# Move registers and gates off branch nets
+# Give registers and gates on branch nets a leaf buffer of their own
 # The tree builder can hang a register straight on a branch net. After the branch buffers are moved,
 # such a register sits at the end of a long branch wire, one buffer earlier than its neighbours and
-# with a slow edge (77 ps at TT against the 60 ps limit), so it joins the nearest leaf below its branch.
+# with a slow edge (77 ps at TT against the 60 ps limit in route_p3). Moved to the nearest leaf of
+# its tree, it was 86 um from that leaf's buffer and still had 70.5 ps (route_p4). So each such sink
+# gets a BUFx12f of its own beside it, which keeps its depth equal to the other leaves.
 proc clock_tree_buffer {inst} {
   return [string match clkbuf_* [$inst getName]]
 }
@@ -84,58 +86,24 @@ proc branch_sinks {block} {
   }
   return $sinks
 }
-proc leaf_buffers_below {net} {
-  set leaves {}
-  set pending [list $net]
-  while {[llength $pending] > 0} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set children {}
-    foreach iterm [$current getITerms] {
-      set load [$iterm getInst]
-      if {[$iterm isInputSignal] && [clock_tree_buffer $load]} {
-        lappend children $load
-      }
-    }
-    foreach child $children {
-      set child_net [[$child findITerm Y] getNet]
-      set deeper 0
-      foreach iterm [$child_net getITerms] {
-        if {[$iterm isInputSignal] && [clock_tree_buffer [$iterm getInst]]} {
-          set deeper 1
-        }
-      }
-      if {$deeper} {
-        lappend pending $child_net
-      } else {
-        lappend leaves $child
-      }
-    }
-  }
-  return $leaves
-}
 set sinks [branch_sinks $block]
 set branch_sinks_before [llength $sinks]
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sink_index 0
 foreach iterm $sinks {
   set sink [$iterm getInst]
   set net [$iterm getNet]
-  lassign [$sink getLocation] sink_x sink_y
-  set nearest ""
-  set nearest_distance 0
-  foreach leaf [leaf_buffers_below $net] {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $sink_x) + abs($y - $sink_y)}]
-    if {$nearest eq "" || $distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
-  }
-  if {$nearest eq ""} {
-    error "post_cts: no leaf buffer below [$net getName] for [$sink getName]"
-  }
+  set buffer [odb::dbInst_create $block $leaf_master clkbuf_sink_$sink_index]
+  set leaf_net [odb::dbNet_create $block clknet_sink_$sink_index]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf_net
   $iterm disconnect
-  $iterm connect [[$nearest findITerm Y] getNet]
-  puts "Clock tree: [$sink getName] moved from [$net getName] to the leaf of [$nearest getName]"
+  $iterm connect $leaf_net
+  $buffer setLocation {*}[$sink getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "Clock tree: [$sink getName] on [$net getName] given the leaf buffer clkbuf_sink_$sink_index"
+  incr sink_index
 }
 set branch_sinks_after [llength [branch_sinks $block]]
 puts "Clock tree: registers and gates on branch nets, $branch_sinks_before before and $branch_sinks_after after"
