@@ -95,14 +95,13 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 25
 
 # Routing
-# The first detailed route serves only the extraction of the routed repair, which routes every
-# net again, so it stops after its first pass and keeps the violations that later passes would mend.
-export DETAILED_ROUTE_END_ITERATION = 1
+# The detailed route runs to its end: the routed repair extracts its wires and keeps them on every
+# net that it does not change.
 
 # Routed repair
-# Slew, capacitance, setup and hold are repaired on extracted wires, and every net is routed again.
-# New and changed nets carry no wire estimate in that step, and the new route moves wires by a few
-# ps, so setup and hold are repaired to a margin.
+# Slew, capacitance, setup and hold are repaired on the extracted wires of the full route, and only
+# the changed nets are routed again. New and changed nets carry no wire estimate in that step, so
+# setup and hold are repaired to a margin.
 export OBS_REPAIR_SETUP_MARGIN = 12
 export OBS_REPAIR_HOLD_MARGIN = 10
 
