@@ -95,13 +95,15 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 25
 
 # Routing
-# The detailed route runs to its end: the routed repair extracts its wires and keeps them on every
-# net that it does not change.
+# The detailed route runs to its end, so that the routed repair judges finished wires.
 
 # Routed repair
-# Slew, capacitance, setup and hold are repaired on the extracted wires of the full route, and only
-# the changed nets are routed again. New and changed nets carry no wire estimate in that step, so
-# setup and hold are repaired to a margin.
+# Slew, capacitance, setup and hold are repaired on the extracted wires of the finished route, and
+# every signal net is then routed again. New and changed nets carry no wire estimate in that step,
+# and the new route moves the wires of large nets, so each repair keeps a margin: slew 25% under
+# the limit (two nets of 62 and 91 loads came 19% higher on a new route than on the first one),
+# setup 12 ps and hold 10 ps.
+export OBS_REPAIR_SLEW_MARGIN = 25
 export OBS_REPAIR_SETUP_MARGIN = 12
 export OBS_REPAIR_HOLD_MARGIN = 10
 

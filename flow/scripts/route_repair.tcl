@@ -40,39 +40,19 @@ extract_and_read $::env(RESULTS_DIR)/5_4_repair_before.spef
 report_repair $summary_file before
 report_sram_timing $summary_file "routing, before repair"
 
-# Note each cell's place and master, and each net's pins with their cells' place and master
-# The global router follows the edits from here on, so that only the changed nets get new guides.
+# Note each cell's place and master
 remove_fillers
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 set cells_before [llength [$block getInsts]]
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set parts {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend parts "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend parts [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $parts]
-  }
-  return $pins
-}
-set pins_before [net_pins $block]
 
 # Repair slew, capacitance and timing on the extracted wires
 # New and changed nets have no wire estimate here, so the margins cover their wires and the new route.
-repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# A large net's slew rests on its detailed wires, which the placement estimate undercounts by up to
+# 3.75 times, so only this step can see it, and its margin covers the new route.
+repair_design -verbose -slew_margin $::env(OBS_REPAIR_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -verbose -setup_margin $::env(OBS_REPAIR_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -verbose -hold_margin $::env(OBS_REPAIR_HOLD_MARGIN) -setup_margin 0
 
@@ -103,54 +83,32 @@ set report [open $summary_file a]
 puts $report "cells before repair $cells_before, after [llength [$block getInsts]], new or changed $changed"
 close $report
 
-# Route the changed nets again
-# A net whose pins changed (new, removed, moved or resized cells) loses its wires and is routed
-# again in the guides of the incremental global route; every other wire stays as it is, so the
-# extraction that the repair read is the final one for every net that the repair did not touch.
+# Route every signal net again
+# A detailed route over the old wires of a repaired database stopped on millions of violations and
+# broken nets, so every signal wire is removed and global and detailed routing run afresh.
 set removed 0
-set changed_nets {}
-dict for {name pins} [net_pins $block] {
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  set net [$block findNet $name]
-  lappend changed_nets $name
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr removed
   }
 }
-puts "route_repair: [llength $changed_nets] nets changed, the wires of $removed of them removed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+puts "route_repair: removed the wires of $removed nets"
+source $::env(FASTROUTE_TCL)
+pin_access
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
 repair_antennas -iterations 5
 check_placement -verbose
-
-# Detailed routing of the changed nets
-# The router can stop on a pin with no access point (DRT-1231) on a net that the repair did not
-# touch, whose neighbours moved. Such a net loses its wires too, and the route is run again.
-set attempt 0
-while {[catch {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -drc_report_iter_step 5 -verbose 1
-} message]} {
-  incr attempt
-  if {$attempt > 3 || ![regexp {No access point for (\S+)/([^/\s]+) } $message -> inst_name pin_name]} {
-    error "route_repair: detailed routing stopped: $message"
-  }
-  set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-  puts "route_repair: no access point at $inst_name/$pin_name, the wires of [$net getName] are removed"
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
   error "route_repair: the design has unrouted nets"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_repair_antennas.log
-set report [open $summary_file a]
-puts $report "nets routed again [llength $changed_nets], detailed routes [expr {$attempt + 1}]"
-close $report
 
 # Fill and save
 filler_placement $::env(FILL_CELLS)
