@@ -52,9 +52,11 @@ CTS_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):CTS $(RESULTS)/3_place.odb $(RESULT
 ROUTE_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Routing $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
 REPAIR_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Routed\ repair $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
 	flow/scripts/route_repair.tcl flow/scripts/sram_report.tcl
+CLOSE_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Closing\ ECO $(RESULTS)/6_1_repaired.odb $(RESULTS)/6_1_repaired.sdc \
+	flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl
 FINAL_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Final\ report $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc
 
-.PHONY: synth floorplan global-place place cts route repair final flow-ci flow-checks \
+.PHONY: synth floorplan global-place place cts route repair close final flow-ci flow-checks \
 	check-floorplan floorplan-cases clean-flow FORCE
 
 synth: $(STAMPS)/synth.done
@@ -64,6 +66,7 @@ place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 repair: $(STAMPS)/repair.done
+close: $(STAMPS)/close.done
 final: $(STAMPS)/final.done
 
 # Synthesis
@@ -132,11 +135,23 @@ $(STAMPS)/repair.key: $(STAMPS)/route.done FORCE
 $(STAMPS)/repair.done: $(STAMPS)/repair.key
 	@echo "== routed repair"
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair \
-		OBS_REPAIR_INPUT=5_route OBS_REPAIR_OUTPUT=6_1_fill
+		OBS_REPAIR_INPUT=5_route OBS_REPAIR_OUTPUT=6_1_repaired
+	touch $@
+
+# Closing ECO on the repaired database: threshold-voltage swaps only, so no wire changes
+$(STAMPS)/close.key: $(STAMPS)/repair.done FORCE
+	@$(STAGE_KEY) $@ "$(DONT_USE)" $(CLOSE_INPUTS)
+
+$(STAMPS)/close.done: $(STAMPS)/close.key
+	@echo "== closing ECO"
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_eco.tcl) RUN_LOG_NAME_STEM=5_5_close \
+		OBS_CLOSE_INPUT=6_1_repaired OBS_CLOSE_OUTPUT=6_1_fill
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_eco_apply.tcl) RUN_LOG_NAME_STEM=5_6_close_apply \
+		OBS_CLOSE_INPUT=6_1_repaired OBS_CLOSE_OUTPUT=6_1_fill
 	touch $@
 
 # Final report and GDS, from the repaired database
-$(STAMPS)/final.key: $(STAMPS)/repair.done FORCE
+$(STAMPS)/final.key: $(STAMPS)/close.done FORCE
 	@$(STAGE_KEY) $@ "$(DONT_USE)" $(FINAL_INPUTS)
 
 $(STAMPS)/final.done: $(STAMPS)/final.key
@@ -156,8 +171,9 @@ ORFS_ECO := taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	RESULTS_DIR=$(abspath $(ECO_RESULTS)) REPORTS_DIR=$(abspath $(ECO_OUT)/reports) \
 	LOG_DIR=$(abspath $(ECO_OUT)/logs) OBJECTS_DIR=$(abspath $(ECO_OUT)/objects) \
 	RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
-ECO_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Routed\ repair $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc \
-	eco/replace_banned.tcl flow/scripts/route_repair.tcl flow/scripts/sram_report.tcl $(ECO_STAMPS)/kit.key
+ECO_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Routed\ repair $(FLOW_CONFIG):Closing\ ECO \
+	$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc eco/replace_banned.tcl flow/scripts/route_repair.tcl \
+	flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl flow/scripts/sram_report.tcl $(ECO_STAMPS)/kit.key
 
 .PHONY: eco variant-kit
 eco: $(ECO_STAMPS)/eco.done
@@ -187,7 +203,11 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.key
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/replace_banned.tcl) RUN_LOG_NAME_STEM=5_3_eco \
 		OBS_BANNED_CELLS=$(abspath $(ECO_PLATFORM))/banned_cells.txt
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair \
-		OBS_REPAIR_INPUT=5_3_eco OBS_REPAIR_OUTPUT=6_1_fill
+		OBS_REPAIR_INPUT=5_3_eco OBS_REPAIR_OUTPUT=6_1_repaired
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/route_eco.tcl) RUN_LOG_NAME_STEM=5_5_close \
+		OBS_CLOSE_INPUT=6_1_repaired OBS_CLOSE_OUTPUT=6_1_fill
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/route_eco_apply.tcl) RUN_LOG_NAME_STEM=5_6_close_apply \
+		OBS_CLOSE_INPUT=6_1_repaired OBS_CLOSE_OUTPUT=6_1_fill
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
 	touch $@
 

@@ -107,6 +107,13 @@ export OBS_REPAIR_SLEW_MARGIN = 25
 export OBS_REPAIR_SETUP_MARGIN = 12
 export OBS_REPAIR_HOLD_MARGIN = 10
 
+# Closing ECO
+# The new route of the routed repair moves a few endpoints by a few ps. The closing ECO mends them
+# on sign-off's extraction with threshold-voltage swaps alone, which leave every wire as it is:
+# setup to a 5 ps margin, and hold misses under 3 ps by a slower flavour where setup allows.
+export OBS_CLOSE_SETUP_MARGIN = 5
+export OBS_CLOSE_HOLD_MARGIN = 3
+
 # Final report
 # The stock static IR analysis in the final report runs at the slow corner with default switching
 # activity and its own source points, none of which is the block's case. Sign-off's analysis reads
