@@ -6,7 +6,8 @@
 # same size and the same pin and obstruction shapes on every routing layer, so the route stays as
 # it is and only the GDS changes. A setup miss gets faster flavours on its path (repair_timing with
 # threshold-voltage swaps alone); a hold miss gets a slower flavour on the cells that launch it,
-# where their setup slack allows.
+# where their setup slack allows, and then on a clock buffer that launches it (from the leaf up),
+# where that raises the design's worst hold slack.
 #
 # This session finds the swaps and writes them to a list. The resizer's swaps call the global
 # router, which crashed on the first swap (in GlobalRouter::addDirtyNet) until it was started in
@@ -86,6 +87,29 @@ for {set round 1} {$round <= 4} {incr round} {
       lappend path_pins [lrange [lmap point [get_property $path points] {get_property $point pin}] 0 end-1]
     }
     foreach pins $path_pins {
+      # The data path starts at the output of the first register; its clock pin is CLK
+      set start -1
+      for {set index 0} {$index < [llength $pins]} {incr index} {
+        set pin [lindex $pins $index]
+        if {[get_property $pin direction] eq "output" &&
+            [regexp {^(SDF|DFF|ASYNC_DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+          set start $index
+          break
+        }
+      }
+      if {$start < 0} {
+        continue
+      }
+      set clock_pin {}
+      foreach register_pin [get_pins -of_objects [get_cells -of_objects [lindex $pins $start]]] {
+        if {[get_property $register_pin name] eq "CLK"} {
+          set clock_pin $register_pin
+        }
+      }
+      if {$clock_pin eq {}} {
+        continue
+      }
+      set pins [lrange $pins $start end]
       foreach pin $pins {
         if {[get_property $pin direction] ne "output"} {
           continue
@@ -113,6 +137,46 @@ for {set round 1} {$round <= 4} {incr round} {
         puts "route_eco: $name from $master to $target for hold at $corner"
         incr swapped
         incr hold_swaps
+      }
+      # Then the clock buffers that launch it, from the leaf up to four levels, one step slower,
+      # while that raises the design's worst hold slack and setup keeps its margin
+      set pin $clock_pin
+      for {set level 0} {$level < 4} {incr level} {
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {[llength $drivers] != 1} {
+          break
+        }
+        set buffer [get_cells -of_objects $drivers]
+        set name [get_full_name $buffer]
+        set master [get_property $buffer ref_name]
+        set parts [flavour_of $master]
+        if {![string match "clkbuf_*" $name] || $parts eq {}} {
+          break
+        }
+        foreach input [get_pins -of_objects $buffer -filter "direction==input"] {
+          set pin $input
+        }
+        if {[lindex $parts 1] eq "R"} {
+          continue
+        }
+        set target "[lindex $parts 0][dict get $slower [lindex $parts 1]]"
+        set lib_cells [get_lib_cells -quiet */$target]
+        if {[llength $lib_cells] == 0} {
+          break
+        }
+        set setup_before [sta::worst_slack -corner slow -max]
+        set hold_before [expr {min([sta::worst_slack -corner fast -min], [sta::worst_slack -corner slow -min])}]
+        replace_cell $buffer [lindex $lib_cells 0]
+        set hold_after [expr {min([sta::worst_slack -corner fast -min], [sta::worst_slack -corner slow -min])}]
+        if {$hold_after <= $hold_before ||
+            [sta::worst_slack -corner slow -max] < min($::env(OBS_CLOSE_SETUP_MARGIN), $setup_before) - 0.01} {
+          replace_cell $buffer [lindex [get_lib_cells */$master] 0]
+          break
+        }
+        puts "route_eco: $name from $master to $target for hold at $corner, worst hold $hold_before to $hold_after ps"
+        incr swapped
+        incr hold_swaps
+        break
       }
     }
   }
