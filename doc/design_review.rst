@@ -122,7 +122,8 @@ First review
      - trial placement instance count, ``runs/route_p1.rst`` (3,867 after
        the tree), ``runs/route_p3.rst`` (4,686 on the frozen RTL),
        ``runs/route_p4.rst`` (4,134 after the tree, 603 more in the routed
-       repair)
+       repair), ``runs/route_p5.rst`` (4,239 after the tree, 629 more in
+       the routed repair)
    * - R15
      - Alignment was counted as if lags split evenly over lanes.
      - minor
@@ -185,4 +186,5 @@ Second review
      - ``runs/route_p1.rst`` (leads of 19 to 80 ps), ``runs/route_p3.rst``
        (12 to 44 ps, one SRAM input 14 ps short of hold at FF),
        ``runs/route_p4.rst`` (21 to 67 ps routed, every SRAM input meets
-       hold)
+       hold), ``runs/route_p5.rst`` (17 to 46 ps on the first route, every
+       SRAM input met after the routed repair)

@@ -452,28 +452,59 @@ extracted wires and repairs the hold that is left.
 Routing and routed repair
 -------------------------
 
-Signals are routed on M2 to M7 and clocks on M4 to M7. From detailed
-placement on, repair splits every net of more than 32 loads. Without that
-limit, repair at placement left one BUFx10 driving 72 partial-product gates
-of a lane multiplier from operand bit ``b_q[7]``. Its slew was within the
-limit on estimated wires and 327 ps on the extracted ones (run
-``route_p3``). The limit is the flow's own and is set in its hooks, so
-sign-off reads no fan-out limit from the mode files.
+Signals are routed on M2 to M7 and clocks on M4 to M7. The detailed route
+runs to its end.
+
+A large net's slew rests on its detailed wires. On the ``route_p4``
+database the extracted slew of nets of 48 loads or more was 1.63 times the
+placement estimate at the median and up to 3.75 times (``net9886``, a
+BUFx10 with 91 loads in a 12 um box: 92 ps estimated, 344 ps extracted at
+FF; ``tools/slew_correlation.tcl``). No net was over the 10% margin on the
+estimate, so no repair before routing can see these nets. A fan-out limit
+of 32 loads from detailed placement on was tried (run ``route_p4a``): it
+split 731 nets into chains of BUFx2 and cost 234 ps of setup after
+placement, and it was taken out. The flow sets no fan-out limit, and
+sign-off reads none from the mode files.
 
 After detailed routing, ``make repair`` (``flow/scripts/route_repair.tcl``)
 extracts the routed wires as sign-off does, with the kit's rules and its via
 resistances, and reads the result at both corners. It then repairs slew and
-capacitance (10% margin), setup at the slow corner and hold at both corners,
-on those parasitics. New and changed nets carry no wire estimate in that
-session, so setup is repaired to a 12 ps margin and hold to 10 ps. Unchanged
-cells are locked while the new ones are legalized. Every signal net is then
-routed again from a fresh global route, the fill is placed, and the result
-is extracted once more for the stage's report (``5_4_repair.txt``), which
-also gives each SRAM's clock lead, worst input hold and worst read setup. A
-detailed route over the old wires of a repaired database stopped on broken
-nets (run ``route_p2``) and on millions of violations, so the new route
-covers every net. The stage's output is what the final report, the GDS and
-sign-off read.
+capacitance, setup at the slow corner and hold at both corners, on those
+parasitics. New and changed nets carry no wire estimate in that session,
+and the new route moves the wires of large nets, so slew is repaired to 25%
+under the limit (in ``route_p4`` two nets of 62 and 91 loads came 19%
+higher on the new route than on the first), setup to a 12 ps margin and
+hold to 10 ps. Unchanged cells are locked while the new ones are legalized.
+Every signal net is then routed again from a fresh global route, and the
+fill is placed. The stage's report (``5_4_repair.txt``) gives the figures
+before the repair and each SRAM's clock lead, worst input hold and worst
+read setup. A detailed route over the kept wires of a repaired database
+went to over 1.3 million violations in its first pass twice: in run
+``route_p2``, and in the ECO trial recorded with ``route_p5``, which
+removed the wires of the changed nets only. So the new route covers every
+net. The stage's output is what the final
+report, the GDS and sign-off read.
+
+The new route moves a few endpoints by some ps either way: in run
+``route_p5`` a 67-load operand net of lane 2 lost 25 ps of setup against
+the repair's judgement, and a scan hop across two gated branches lost
+19 ps of hold, as the clock nets were routed again. Routing once more would
+move others, so ``make close`` ends the chain with a closing ECO that
+changes no wire: ``flow/scripts/route_eco.tcl`` extracts the repaired
+database as sign-off does and finds threshold-voltage swaps (setup by
+``repair_timing`` with swaps alone, to a 5 ps margin; a hold miss under
+3 ps gets a slower flavour on its launching cells where their setup slack
+allows, then on the clock buffers that launch it, from the leaf up, where
+that raises the design's worst hold slack). The kit's L, R and SL flavours
+of a cell have the same size and the same pin and obstruction shapes on
+every routing layer, so the route stays valid.
+``flow/scripts/route_eco_apply.tcl`` applies the swaps on the database
+without the timer, checks that each is a swap of flavour alone and that
+every net keeps its wires, and writes the database that the final report,
+the GDS and sign-off read. The swaps are found and applied in two sessions
+because the resizer's swaps call the global router, which crashes unless
+started in incremental mode and, once started, removes the wires of the
+swapped cells' nets.
 
 The flow's stock final report has its own static IR analysis, which gave
 89 mV (14.2%) on VDD in run ``route_p3`` where sign-off gave 11.6 mV (1.66%).
@@ -581,6 +612,8 @@ with the variant as the flow's platform:
 #. The routed repair of the frozen flow runs on the variant: extraction
    with the variant's rules, repair of slew, capacitance, setup and hold,
    a new route of every signal net, and fill.
+#. The closing ECO of the frozen flow runs on the variant's extraction:
+   threshold-voltage swaps for what the new route left, no wire changed.
 #. The final report writes the database, netlist and SPEF, and the GDS is
    streamed with the variant's cells.
 

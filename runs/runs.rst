@@ -23,6 +23,10 @@ route_p3            signoff     -17.4          -61.4                -14.0       
 route_p4a           placement   -247.7         -70,149              -11.9       0         n/a     14,717
 route_p4 (routed)   extraction  +14.7          0                    -2.4        0         37,018  n/a
 route_p4            signoff     +14.9          0                    +2.2        0         0       15,352
+route_p5 (placed)   placement   -21.5          -35.5                -11.8       0         n/a     14,634
+route_p5 (routed)   extraction  +17.9          0                    -5.2        0         0       n/a
+route_p5 (repair)   extraction  -6.8           -29.4                -16.0       0         0       n/a
+route_p5            signoff     +14.0          0                    +2.9        0         0       15,379
 ==================  ==========  =============  ===================  ==========  ========  ======  ==========
 
 Records
@@ -38,7 +42,7 @@ Records
   checks could read
 * ``route_p3.rst``: the third routed pass on the frozen RTL and outline,
   with the grid change that met IR drop and the clock tree's branch buffers
-  moved to their loads, the current figures
+  moved to their loads
 * ``rc_correlation.rst``: the global-route estimate against the extraction
   on the ``route_p3`` database, which set the 25 ps setup margin of the
   repairs before routing
@@ -48,3 +52,8 @@ Records
   extraction of the first route, before its repair)
 * ``cts_trial_r3.rst``: a trial clock tree and repair on the ``place_r3``
   database, which tried the tree stage's scripts
+* ``route_p5.rst``: the fifth routed pass, from a clean checkout, with the
+  slew study of large nets, the incremental route that was tried, and the
+  closing ECO (``route_p5 (routed)`` is the routed repair's extraction of
+  the finished first route, ``route_p5 (repair)`` the closing ECO's
+  extraction of the repaired database)
