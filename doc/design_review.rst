@@ -186,5 +186,5 @@ Second review
      - ``runs/route_p1.rst`` (leads of 19 to 80 ps), ``runs/route_p3.rst``
        (12 to 44 ps, one SRAM input 14 ps short of hold at FF),
        ``runs/route_p4.rst`` (21 to 67 ps routed, every SRAM input meets
-       hold), ``runs/route_p5.rst`` (17 to 46 ps on the first route, every
-       SRAM input met after the routed repair)
+       hold), ``runs/route_p5.rst`` (21 to 48 ps on sign-off's extraction,
+       every SRAM input meets hold with 5.9 ps or more)

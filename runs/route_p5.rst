@@ -241,6 +241,26 @@ SLVT share (project's check)             0.7%                0.6% (692 cells)
 DRC, LVS, routing                        clean               clean
 =======================================  ==================  ==================
 
+The SRAM clock leads on sign-off's extraction of the final database
+(``make sram-report``, which reads sign-off's SS and FF parasitics):
+
+===========================  =========  =============  ==============
+SRAM                         lead (ps)  input hold     read setup
+                                        (ps, FF)       (ps, SS)
+===========================  =========  =============  ==============
+u_accumulator_ram            38.0       +9.6           +183.3
+u_band_store_ram             32.8       +10.1          +156.3
+u_capture0_ram               43.5       +10.8          +429.3
+u_capture1_ram               48.0       +12.0          +426.0
+u_product_cross_ram          20.8       +13.4          +115.1
+u_product_self_ram           23.5       +7.1           +147.7
+u_reference_ram              44.5       +5.9           +168.1
+u_working_ram                32.1       +13.2          +516.3
+===========================  =========  =============  ==============
+
+No pin is within 10% of the slew limit (over 288 ps), where ``route_p4``
+had 101.
+
 The record check found every main figure within 2% of ``runs/signoff.csv``,
 so the file was not written again. Own checks: scan shift 16 of 16 chains
 on the final netlist, and the bad copies (broken chains, garbled chain
