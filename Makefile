@@ -191,8 +191,13 @@ $(ECO_STAMPS)/kit.done: $(ECO_STAMPS)/kit.key
 	touch $@
 
 # Banned cells, repair on the variant's wires, a new route, the final report and GDS
+# A new route can raise the slew of a large net past its limit (a net of 92 loads went from 180 to
+# 334 ps at the same length), so the routed repair and the closing ECO run again while the closing
+# ECO still counts a slew miss, up to ECO_ROUNDS rounds in all.
+ECO_ROUNDS := 2
+
 $(ECO_STAMPS)/eco.key: $(STAMPS)/final.done $(ECO_STAMPS)/kit.done FORCE
-	@$(STAGE_KEY) $@ "$(DONT_USE)" $(ECO_INPUTS)
+	@$(STAGE_KEY) $@ "$(DONT_USE) rounds $(ECO_ROUNDS)" $(ECO_INPUTS)
 
 $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.key
 	@echo "== ECO"
@@ -202,14 +207,28 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.key
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath eco/replace_banned.tcl) RUN_LOG_NAME_STEM=5_3_eco \
 		OBS_BANNED_CELLS=$(abspath $(ECO_PLATFORM))/banned_cells.txt
-	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair \
-		OBS_REPAIR_INPUT=5_3_eco OBS_REPAIR_OUTPUT=6_1_repaired
-	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/route_eco.tcl) RUN_LOG_NAME_STEM=5_5_close \
-		OBS_CLOSE_INPUT=6_1_repaired OBS_CLOSE_OUTPUT=6_1_fill
-	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/route_eco_apply.tcl) RUN_LOG_NAME_STEM=5_6_close_apply \
-		OBS_CLOSE_INPUT=6_1_repaired OBS_CLOSE_OUTPUT=6_1_fill
+	$(MAKE) --no-print-directory eco-round ECO_ROUND=1 ECO_ROUND_INPUT=5_3_eco
+	for round in $$(seq 2 $(ECO_ROUNDS)); do \
+		if grep -q "^after   max slew violations 0," $(ECO_OUT)/reports/5_5_route_eco.txt; then \
+			break; \
+		fi; \
+		$(MAKE) --no-print-directory eco-round ECO_ROUND=$$round ECO_ROUND_INPUT=6_1_fill || exit 1; \
+	done
 	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
 	touch $@
+
+# One round on the ECO database: the routed repair, then the closing ECO, each report kept by round
+.PHONY: eco-round
+eco-round:
+	@echo "== ECO round $(ECO_ROUND), from $(ECO_ROUND_INPUT)"
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair_$(ECO_ROUND) \
+		OBS_REPAIR_INPUT=$(ECO_ROUND_INPUT) OBS_REPAIR_OUTPUT=6_1_repaired
+	cp $(ECO_OUT)/reports/5_4_repair.txt $(ECO_OUT)/reports/5_4_repair_round$(ECO_ROUND).txt
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/route_eco.tcl) RUN_LOG_NAME_STEM=5_5_close_$(ECO_ROUND) \
+		OBS_CLOSE_INPUT=6_1_repaired OBS_CLOSE_OUTPUT=6_1_fill
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/route_eco_apply.tcl) RUN_LOG_NAME_STEM=5_6_close_apply_$(ECO_ROUND) \
+		OBS_CLOSE_INPUT=6_1_repaired OBS_CLOSE_OUTPUT=6_1_fill
+	cp $(ECO_OUT)/reports/5_5_route_eco.txt $(ECO_OUT)/reports/5_5_route_eco_round$(ECO_ROUND).txt
 
 # Hand-off views: GDS, LEF abstract, a Liberty model per corner, netlist, SPEF and SDC
 # Each timing model is written in a session of its own, with only its corner loaded.
@@ -288,19 +307,25 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # Sign-off: both databases rebuilt to GDS with their views, the signoff command, then the project's own checks
-# Every step runs even when an earlier one fails, and the target fails if any did. The two signoff
-# runs share the cores side by side.
-SIGNOFF_JOBS = $(shell expr \( $(NUM_CORES) + 1 \) / 2)
+# Every step runs even when an earlier one fails, and the target fails if any did. The frozen
+# database is signed off before the ECO is built, because a signoff run beside a detailed route
+# needs more memory than the machine has (about 20 GB and 36 GB at 10 cores).
+SIGNOFF_JOBS = $(NUM_CORES)
+
+# Add SIGNOFF_FLAGS=--release for the release, which allows no open item
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: views eco-views
+signoff: views
 	@status=0; \
-	echo "== signoff, frozen and ECO databases"; \
-	signoff run signoff/obs_analyzer.toml -j $(SIGNOFF_JOBS) >$(FLOW_OUT)/signoff.log 2>&1 & frozen=$$!; \
-	signoff run signoff/obs_analyzer_eco.toml -j $(SIGNOFF_JOBS) >$(ECO_OUT)/signoff.log 2>&1 & eco=$$!; \
-	wait $$frozen || status=1; \
+	echo "== signoff, frozen database"; \
+	signoff run signoff/obs_analyzer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) >$(FLOW_OUT)/signoff.log 2>&1 || status=1; \
 	cat $(FLOW_OUT)/signoff.log; \
-	wait $$eco || status=1; \
+	echo "== ECO database and its views"; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	echo "== signoff, ECO database"; \
+	mkdir -p $(ECO_OUT); \
+	signoff run signoff/obs_analyzer_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) >$(ECO_OUT)/signoff.log 2>&1 || status=1; \
 	cat $(ECO_OUT)/signoff.log; \
 	echo "== sign-off parasitics and IR results into the views"; \
 	for pair in obs_analyzer:$(FLOW_OUT)/views obs_analyzer_eco:$(ECO_OUT)/views; do \

@@ -614,6 +614,13 @@ with the variant as the flow's platform:
    a new route of every signal net, and fill.
 #. The closing ECO of the frozen flow runs on the variant's extraction:
    threshold-voltage swaps for what the new route left, no wire changed.
+#. If the closing ECO still counts a pin over its slew limit, the routed
+   repair and the closing ECO run once more on its result. A new route can
+   move a large net's slew far from what the repair saw: in the first ECO
+   run, one net of 92 loads went from 180 to 334 ps (worst corner) with the same
+   wire length and capacitance, because its route took a longer path of
+   resistance to its far loads. ``ECO_ROUNDS`` in the Makefile sets the
+   rounds at most (two).
 #. The final report writes the database, netlist and SPEF, and the GDS is
    streamed with the variant's cells.
 
