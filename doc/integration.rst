@@ -99,7 +99,9 @@ The static drop inside the block, fed at its M9 pins, is part of the chip's
 frozen database (run ``route_p5``, TT at 0.70 V on the workload, 106.4 mW)
 1.66% (11.6 mV) on VDD and 1.38% (9.65 mV) on VSS, both worst at the
 working-matrix SRAM, so the chip's grid down to the straps has 0.84% on VDD
-and 1.12% on VSS. Both figures rest on the SRAMs' estimated power.
+and 1.12% on VSS. The ECO database (run ``eco_r1``, 106.9 mW) has 1.61%
+(11.3 mV) on VDD and 1.33% (9.34 mV) on VSS at the same place, so the
+frozen figures bound both. Both rest on the SRAMs' estimated power.
 
 The late kit update
 -------------------
@@ -114,23 +116,34 @@ abstract's pins are the same, and the timing models and
 the IR figures are those of the ECO views.
 
 What the ECO does: it replaces every banned instance by the smallest
-drive of the same function at x1 or above (none is expected, since the
-frozen flow never uses a cell below x1 and every AOI or OAI of six inputs
-or more in this kit is below x1), extracts the frozen database with the
-variant's rules, repairs slew, capacitance, setup and hold, routes every
-signal net again, ends with the closing ECO's threshold-voltage swaps, and
-streams the GDS with the variant's cells.
+drive of the same function at x1 or above, extracts the frozen database
+with the variant's rules, repairs slew, capacitance, setup and hold, routes
+every signal net again, ends with the closing ECO's threshold-voltage
+swaps, and streams the GDS with the variant's cells. The repair and the
+closing ECO run a second time while a pin is still over its slew limit.
 
-The ECO database is not yet built to sign-off in this revision. On the
-variant's extraction of the frozen database of run ``route_p5``, before any
-repair, setup at SS was -12.3 ps (TNS -156.5 ps), hold was met at both
-corners (+2.7 ps at FF) and no pin was over the slew limit. The repair then
-took 88 slew buffers in 60 nets (its 25% margin), resized 17 cells for setup
-(12 of them in threshold voltage) and inserted 74 hold buffers; that run was
-stopped in its detailed route to leave the machine to the frozen
-database's sign-off. Until the ECO views exist, integrate with the frozen
-views: the ECO keeps every pin, the outline and the keep-out, and changes
-the timing models only by what its repair gives back.
+What it changed (run ``eco_r1``):
+
+=====================================  ==================  ==================
+figure                                 frozen              ECO
+=====================================  ==================  ==================
+banned instances, netlist and GDS      0                   0
+placed instances                       110,748             111,002
+cell area (um2)                        15,379              15,405
+setup at SS, func (ps)                 +14.0               +9.1
+hold at FF (ps)                        +2.9                +7.3
+worst pin slew (ps, limit 320)         285 (FF)            319 (FF)
+power on the workload (mW)             106.4               106.9
+IR drop, VDD and VSS                   1.66%, 1.38%        1.61%, 1.33%
+=====================================  ==================  ==================
+
+No banned cell was in the frozen database, so none was replaced. The whole
+change comes from the added wire capacitance. Its first round added 88
+slew buffers, 74 hold buffers and 17 resized cells. One net of 92 loads in
+lane 2 then came 14 ps over the slew limit on the new route, and the second
+round buffered 23 nets, added 63 hold buffers and resized 5 cells. The
+pins, the outline, the SRAMs and the keep-out are unchanged, and the
+project's exit checks compare them shape by shape.
 
 Estimates
 ---------
@@ -159,33 +172,35 @@ takes about two and a half hours to its final report (run ``route_p5``).
 Port timing
 -----------
 
-The timing models of the frozen database (run ``route_p5``) give these
-figures, each the worst over the ports of its group. Times are measured at
-the block's pins from the ``clk`` or ``ring_clk`` pin, with 5 fF on every
-output. Latency is the models' clock tree path from the ``clk`` pin to the
-registers. Setup and hold are what the block needs at its pins, and a
-negative setup means that data may arrive after the clock edge at the pin,
-because the registers are clocked later by the tree's latency. The figures
-come from ``tools/port_timing.py`` on the slow and fast models.
+The timing models of the frozen database (run ``route_p5``) and of the
+ECO database (run ``eco_r1``) give these figures, each the worst over the
+ports of its group. Times are measured at the block's pins from the ``clk``
+or ``ring_clk`` pin, with 5 fF on every output. Latency is the models'
+clock tree path from the ``clk`` pin to the registers. Setup and hold are
+what the block needs at its pins, and a negative setup means that data may
+arrive after the clock edge at the pin, because the registers are clocked
+later by the tree's latency. The figures come from ``tools/port_timing.py``
+on the slow and fast models.
 
-=================================  =========  ============  ============
-figure (ps)                        clock      SS, 0.63 V    FF, 0.77 V
-=================================  =========  ============  ============
-latency, min to max                ``clk``    289 to 367    168 to 232
-input setup, ``obs_*``             ``clk``    -138          -113
-input hold, ``obs_*``              ``clk``    194           142
-input setup, ``ref0_*, ref1_*``    ``clk``    -130          -109
-input hold, ``ref0_*, ref1_*``     ``clk``    210           151
-input setup, ready inputs          ``clk``    56            23
-input hold, ready inputs           ``clk``    237           153
-clock to output, error streams     ``clk``    561           317
-clock to output, ``coef_*``        ``clk``    674           406
-input setup, ``ring_in_*``         ring_clk   613           312
-clock to output, ``ring_out_*``    ring_clk   296           154
-=================================  =========  ============  ============
+=================================  =========  ==========  ==========  ==========  ==========
+figure (ps)                        clock      frozen SS   frozen FF   ECO SS      ECO FF
+=================================  =========  ==========  ==========  ==========  ==========
+latency, min to max                ``clk``    289 to 367  168 to 232  297 to 381  172 to 241
+input setup, ``obs_*``             ``clk``    -138        -113        -147        -118
+input hold, ``obs_*``              ``clk``    194         142         204         147
+input setup, ``ref0_*, ref1_*``    ``clk``    -130        -109        -139        -114
+input hold, ``ref0_*, ref1_*``     ``clk``    210         151         220         156
+input setup, ready inputs          ``clk``    56          23          49          18
+input hold, ready inputs           ``clk``    237         153         230         151
+clock to output, error streams     ``clk``    561         317         580         328
+clock to output, ``coef_*``        ``clk``    674         406         701         423
+input setup, ``ring_in_*``         ring_clk   613         312         632         321
+clock to output, ``ring_out_*``    ring_clk   296         154         299         158
+=================================  =========  ==========  ==========  ==========  ==========
 
-The ECO database's models are not written yet; its port figures will
-stand beside these once they are.
+The SS column is at 0.63 V and 100 C, the FF column at 0.77 V. The ECO's
+wires are 15% heavier, so its latency and its clock-to-output times are
+longer by 3 to 27 ps.
 
 The block meets its port budgets against the mean clock arrival at its
 registers, which these figures contain. In the chip you therefore launch the

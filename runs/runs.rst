@@ -27,6 +27,8 @@ route_p5 (placed)   placement   -21.5          -35.5                -11.8       
 route_p5 (routed)   extraction  +17.9          0                    -5.2        0         0       n/a
 route_p5 (repair)   extraction  -6.8           -29.4                -16.0       0         0       n/a
 route_p5            signoff     +14.0          0                    +2.9        0         0       15,379
+eco_r1 (round 1)    signoff     +8.9           0                    +4.0        0         0       15,396
+eco_r1              signoff     +9.1           0                    +7.3        0         0       15,405
 ==================  ==========  =============  ===================  ==========  ========  ======  ==========
 
 Records
@@ -57,3 +59,7 @@ Records
   closing ECO (``route_p5 (routed)`` is the routed repair's extraction of
   the finished first route, ``route_p5 (repair)`` the closing ECO's
   extraction of the repaired database)
+* ``eco_r1.rst``: the late kit update by ECO on the ``route_p5`` database,
+  whose first round failed sign-off on one net's slew and whose second
+  round signed off (``eco_r1 (round 1)`` is sign-off's run on the first
+  round's database)
