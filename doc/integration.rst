@@ -160,14 +160,16 @@ Rebuilding the databases
 From a clean checkout, ``make signoff`` rebuilds both databases to their
 views and signs them off. It runs synthesis, floorplan, placement, the clock
 tree, routing, the routed repair, the closing ECO, the final report and
-GDS of the frozen database, then the variant kit and the ECO, and then
-``signoff`` on
-``signoff/obs_analyzer.toml`` and ``signoff/obs_analyzer_eco.toml`` with the
-project's own checks. ``make final`` stops at the frozen database and
-``make eco`` at the ECO database. ``build/`` holds every result. Set
-``NUM_CORES=10`` to repeat the recorded runs exactly: the flow gives the
-same result only at the same core count. On 10 cores the frozen database
-takes about two and a half hours to its final report (run ``route_p5``).
+GDS of the frozen database and its views, and ``signoff`` on
+``signoff/obs_analyzer.toml``. It then builds the variant kit, the ECO and
+its views, runs ``signoff`` on ``signoff/obs_analyzer_eco.toml``, and ends
+with the project's own checks of both databases. ``make final`` stops at
+the frozen database and ``make eco`` at the ECO database. ``build/`` holds
+every result. Set ``NUM_CORES=10`` to repeat the recorded runs exactly: the
+flow gives the same result only at the same core count. On 10 cores the
+frozen database takes about two and a half hours to its final report (run
+``route_p5``), and the ECO about two hours with its two rounds (run
+``eco_r1``).
 
 Port timing
 -----------

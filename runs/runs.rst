@@ -63,3 +63,5 @@ Records
   whose first round failed sign-off on one net's slew and whose second
   round signed off (``eco_r1 (round 1)`` is sign-off's run on the first
   round's database)
+* ``release_check.rst``: ``make signoff`` with the release bars on a clean
+  clone whose build held the results of ``route_p5`` and ``eco_r1``
