@@ -29,6 +29,8 @@ route_p5 (repair)   extraction  -6.8           -29.4                -16.0       
 route_p5            signoff     +14.0          0                    +2.9        0         0       15,379
 eco_r1 (round 1)    signoff     +8.9           0                    +4.0        0         0       15,396
 eco_r1              signoff     +9.1           0                    +7.3        0         0       15,405
+release_1_0         signoff     +14.0          0                    +2.9        0         0       15,379
+release_1_0 (ECO)   signoff     +9.1           0                    +7.3        0         0       15,405
 ==================  ==========  =============  ===================  ==========  ========  ======  ==========
 
 Records
@@ -65,3 +67,7 @@ Records
   round's database)
 * ``release_check.rst``: ``make signoff`` with the release bars on a clean
   clone whose build held the results of ``route_p5`` and ``eco_r1``
+* ``release_1_0.rst``: the release run, ``make signoff`` with the release
+  bars from a clean clone with an empty build folder, which rebuilt both
+  databases equal to those of ``route_p5`` and ``eco_r1`` (``release_1_0``
+  is the frozen database, ``release_1_0 (ECO)`` the ECO database)
