@@ -44,11 +44,12 @@ FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Layers $(FLOW_CONFIG):Floorpl
 GLOBAL_PLACE_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Placement \
 	$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scripts/post_global_place.tcl \
 	flow/scripts/keepout_clear.tcl flow/scripts/input_registers.tcl flow/scripts/scan_stitch.tcl
-PLACE_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Placement \
-	$(RESULTS)/3_3_place_gp.odb flow/scripts/scan_enable.tcl flow/scripts/place_report.tcl \
-	flow/scripts/shift_hold.tcl
+PLACE_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Placement $(FLOW_CONFIG):Large\ nets \
+	$(RESULTS)/3_3_place_gp.odb flow/scripts/scan_enable.tcl flow/scripts/large_nets.tcl \
+	flow/scripts/place_report.tcl
 CTS_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):CTS $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc \
-	flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/sram_clock.tcl flow/scripts/sram_report.tcl
+	flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/scan_order.tcl flow/scripts/sram_clock.tcl \
+	flow/scripts/sram_report.tcl
 ROUTE_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Routing $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
 REPAIR_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Routed\ repair $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
 	flow/scripts/route_repair.tcl flow/scripts/sram_report.tcl
@@ -108,7 +109,6 @@ $(STAMPS)/place.done: $(STAMPS)/place.key
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/place_report.tcl) RUN_LOG_NAME_STEM=3_6_place_report
 	sed -n '/GRT-0096/,/^Total/p' $(LOGS)/3_6_place_report.log >>$(REPORTS)/3_place_summary.txt
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/shift_hold.tcl) RUN_LOG_NAME_STEM=3_7_shift_hold
 	touch $@
 
 # Clock tree
@@ -262,6 +262,14 @@ sram-report:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/sram_final.tcl) RUN_LOG_NAME_STEM=6_sram \
 		OBS_SIGNOFF_DIR=$(abspath build/signoff/obs_analyzer)
 	cat $(REPORTS)/6_sram.txt
+
+# Hold buffers by the mode that needs them, on both final databases
+.PHONY: hold-buffers
+hold-buffers:
+	taskset -c $(CPUS) openroad -python -exit tools/hold_buffers.py --db $(RESULTS)/6_final.odb \
+		--out $(REPORTS)/hold_buffers.txt
+	taskset -c $(CPUS) openroad -python -exit tools/hold_buffers.py --db $(ECO_RESULTS)/6_final.odb \
+		--out $(ECO_OUT)/reports/hold_buffers.txt
 
 # CI: flow through global placement, then its checks
 flow-ci: $(STAMPS)/global_place.done

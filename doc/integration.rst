@@ -84,6 +84,17 @@ low for at least 8 periods of ``clk`` and at least 4 periods of
 ``ring_clk``. Either reset may be asserted alone. The interface
 specification gives what each does.
 
+Scan
+----
+
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains
+0 to 14 hold 863 or 864 flops on ``clk``, and chain 15 holds the 456 flops
+on ``ring_clk``. Each flop inverts the bit that it shifts, because the scan
+flops have only an inverted output. The flow sets the order after the clock
+tree, by leaf buffer, and writes it to ``build/obs_analyzer/scan/chains.txt``
+(chain, position, clock and instance, from ``scan_in`` to ``scan_out``), so
+you take the list from the build of the database that you integrate.
+
 Power
 -----
 

@@ -424,6 +424,25 @@ The tree is built after placement in these steps:
    its branch instead, it was 86 um from that leaf's buffer and still had
    70.5 ps (run ``route_p4``). The stage fails if one remains on a branch
    net, and its summary counts them before and after.
+#. The scan chains are cut and ordered again on the built tree
+   (``flow/scripts/scan_order.tcl``). The stitch after global placement
+   orders each chain by location alone, before the tree exists, so its hops
+   cross leaf buffers and branches whose skew then needs hold buffers in
+   shift mode: on the tree stage of release 1.0, 1,936 of the 4,239 hold
+   buffers served scan hops alone, 1,844 of them on hops between leaves of
+   different branches (``tools/hold_buffers.py``). The flops are grouped by
+   leaf buffer, and the leaves by the clock gate or branch buffer above
+   them. The leaves are sorted from west to east and cut into the 15 core
+   chains at 1.0's lengths, so a chain boundary splits at most one leaf. Each
+   chain then walks its groups down the west half of its strip and back up
+   the east half, so both ends stay north with the scan ports. The 16 chains
+   keep their ports, their lengths (863 or 864 flops, 456 on ``ring_clk``)
+   and the rule that none ends on a synchronizer's first stage. Buffers that
+   the placement repair had put on a scan hop and that feed nothing after
+   the new order are removed, and the chain list that the scan shift
+   simulation reads is written again. In run ``route_p6`` the hops between
+   leaves fell from 6,179 to 774, and the tree stage's shift-only hold
+   buffers from 1,936 to 139.
 #. Each SRAM clock pin is fed by a chain of BUFx12f from the ungated tree,
    chosen from the tree nets by their arrival and distance so that the pin's
    clock arrives 40 ps ahead of the mean of the registers that drive the
@@ -459,12 +478,25 @@ A large net's slew rests on its detailed wires. On the ``route_p4``
 database the extracted slew of nets of 48 loads or more was 1.63 times the
 placement estimate at the median and up to 3.75 times (``net9886``, a
 BUFx10 with 91 loads in a 12 um box: 92 ps estimated, 344 ps extracted at
-FF; ``tools/slew_correlation.tcl``). No net was over the 10% margin on the
-estimate, so no repair before routing can see these nets. A fan-out limit
-of 32 loads from detailed placement on was tried (run ``route_p4a``): it
-split 731 nets into chains of BUFx2 and cost 234 ps of setup after
-placement, and it was taken out. The flow sets no fan-out limit, and
-sign-off reads none from the mode files.
+FF; ``tools/slew_correlation.tcl``), where smaller nets came 1.12 times at
+the median. These nets are made by the timing-driven global placement. Its
+first timing pass runs the repair while the cells are still bunched
+(overflow 0.63), buffers 955 nets there and keeps the result, so a single
+BUFx10, BUFx6f or BUFx5 that it put in can drive up to 135 loads. Once the
+cells have spread, the estimate still keeps these nets under the limit, and
+no later repair looks at them again. After the placement repair, ``flow/scripts/large_nets.tcl``
+therefore cuts every signal net of 48 loads or more into clusters of at
+most 24 nearby loads, halving the loads across the longer side of their
+box until each part fits. A net driven by a buffer gets a copy of that
+buffer for each further cluster, fed from the buffer's input, so its paths
+keep their stage count, and any other net gets a BUFx6f for each cluster.
+The placement repair then sizes the new buffers. On release 1.0's global
+placement this made 915 copies and 25 new buffers in 311 nets, and on the
+first route no net of 16 loads or more came over 264.5 ps at FF, where
+``route_p4`` had 4 over 288 ps and one at 344.2 ps (run ``route_p6``). A fan-out limit of 32 loads from detailed placement on was
+tried before (run ``route_p4a``): the resizer met it with chains of BUFx2
+that cost 234 ps of setup after placement, and it was taken out. The flow
+sets no fan-out limit, and sign-off reads none from the mode files.
 
 After detailed routing, ``make repair`` (``flow/scripts/route_repair.tcl``)
 extracts the routed wires as sign-off does, with the kit's rules and its via
@@ -479,10 +511,11 @@ Every signal net is then routed again from a fresh global route, and the
 fill is placed. The stage's report (``5_4_repair.txt``) gives the figures
 before the repair and each SRAM's clock lead, worst input hold and worst
 read setup. A detailed route over the kept wires of a repaired database
-went to over 1.3 million violations in its first pass twice: in run
-``route_p2``, and in the ECO trial recorded with ``route_p5``, which
-removed the wires of the changed nets only. So the new route covers every
-net. The stage's output is what the final
+went to over 1.3 million violations in its first pass three times: in run
+``route_p2``, in the ECO trial recorded with ``route_p5``, which removed the
+wires of the changed nets only, and in run ``route_p6``, in which the
+global router gave the changed nets new guides in incremental mode (2.2
+million at 60% of the pass). So the new route covers every net. The stage's output is what the final
 report, the GDS and sign-off read.
 
 The new route moves a few endpoints by some ps either way: in run

@@ -79,6 +79,13 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
 
+# Large nets
+# Nets of 48 loads or more are cut into clusters of at most 24 nearby loads after placement repair.
+# Below 48 loads the routed slew came within 1.12 times the estimate at the median.
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/large_nets.tcl
+export OBS_LARGE_NET_LOADS = 48
+export OBS_LARGE_NET_CLUSTER = 24
+
 # CTS
 # The tree is built from BUFx12f on M5 estimates, with the SRAM clock pins joined afterwards
 # OBS_SRAM_LEAD ps ahead of their input registers. The SDC is read again once the tree exists,

@@ -111,6 +111,9 @@ if {$branch_sinks_after != 0} {
   error "post_cts: $branch_sinks_after registers or gates remain on branch nets"
 }
 detailed_placement
+
+# Order the scan chains on the built tree
+source $::env(OBS_FLOW_SCRIPTS)/scan_order.tcl
 estimate_parasitics -placement
 
 # Join the SRAM clock pins to the register tree
@@ -139,6 +142,10 @@ puts $summary [format "hold buffers             %7d" $hold_buffers]
 puts $summary [format "branch moves             %7d" $moved]
 puts $summary [format "branch net sinks before  %7d" $branch_sinks_before]
 puts $summary [format "branch net sinks after   %7d" $branch_sinks_after]
+lassign $::scan_order_hops hops_before hops_after removed_buffers
+puts $summary [format "scan hops between leaves %7d before ordering, %d after" [lindex $hops_before 0] [lindex $hops_after 0]]
+puts $summary [format "scan hops between groups %7d before ordering, %d after" [lindex $hops_before 1] [lindex $hops_after 1]]
+puts $summary [format "scan buffers removed     %7d" $removed_buffers]
 foreach corner {slow fast} {
   puts $summary [format "%-5s setup WNS %8.1f  TNS %10.1f  hold WNS %8.1f" $corner \
     [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
