@@ -31,6 +31,9 @@ eco_r1 (round 1)    signoff     +8.9           0                    +4.0        
 eco_r1              signoff     +9.1           0                    +7.3        0         0       15,405
 release_1_0         signoff     +14.0          0                    +2.9        0         0       15,379
 release_1_0 (ECO)   signoff     +9.1           0                    +7.3        0         0       15,405
+route_p6 (placed)   placement   -22.3          -117.6               -11.9       0         n/a     14,768
+route_p6 (routed)   extraction  +13.2          0                    -5.2        0         0       n/a
+route_p6 (repair)   repair      n/a            n/a                  n/a         n/a       2.2 M   n/a
 ==================  ==========  =============  ===================  ==========  ========  ======  ==========
 
 Records
@@ -71,3 +74,9 @@ Records
   bars from a clean clone with an empty build folder, which rebuilt both
   databases equal to those of ``route_p5`` and ``eco_r1`` (``release_1_0``
   is the frozen database, ``release_1_0 (ECO)`` the ECO database)
+* ``route_p6.rst``: the sixth routed pass, from 1.0's global placement, with
+  large nets cut into clusters after placement repair and the scan chains
+  ordered after the clock tree; its routed repair tried a route of the
+  changed nets alone, which failed (``route_p6 (routed)`` is the routed
+  repair's extraction of the first route, ``route_p6 (repair)`` the
+  violations at which that route was stopped)
