@@ -145,13 +145,31 @@ went wrong as in the two attempts before::
 
 It was stopped at 44 GB of the machine's 47, before it could write a
 violation report. This is the third attempt that failed in one step of the
-first pass (``route_p2``, the ECO trial of ``route_p5``, this one), and its
-cause is not found. The repository keeps the routed repair that routes every
+first pass (``route_p2``, the ECO trial of ``route_p5``, this one). Its
+track assignment gives the likely cause: it placed 483,570 vertical and
+337,702 horizontal wires, as many as the full route of the same database
+(481,625 and 336,549), so the detailed router routed every net from its
+guides again while the kept wires stayed in place, and each new wire met
+the kept wires of other nets. That is read from the log, not proved by a
+violation report. The repository keeps the routed repair that routes every
 signal net again, with its 25% slew margin, and ``signoff/pending`` lists
-the route of the changed nets and the margin as open. The next attempt is
-to limit the detailed route to its first pass (``-droute_end_iter 1``) so
-that its violation report is written, or to remove every wire and keep the
-guides.
+the route of the changed nets and the margin as open. A first trial of the next idea ran at the end of the session, on this
+pass's first route and 6 cores, in a scratch session outside the flow: the
+guides of 109,103 nets were cleared and their wires kept, 200 nets (every
+500th) lost their wires and kept their guides, and the detailed route ran
+with ``-droute_end_iter 1``::
+
+    [INFO DRT-0157] Number of guides:     1734
+        Completing 30% with 128 violations.
+        elapsed time = 00:09:34, memory = 31604.21 (MB).
+    [INFO DRT-0199]   Number of violations = 315.
+
+The first pass ended at 315 violations after 39 minutes (32.9 GB at most),
+where the full route's first pass ended at 36,764, so the kept wires held.
+Its second pass still walked the whole die, and it was stopped at 20% to
+end the session, so whether the last violations clear, and how long that
+takes, is not known. No violation report was written. The routed repair is
+to be rebuilt on this idea and tried again.
 
 What was not run
 ----------------
