@@ -171,10 +171,22 @@ end the session, so whether the last violations clear, and how long that
 takes, is not known. No violation report was written. The routed repair is
 to be rebuilt on this idea and tried again.
 
+Own checks on the first route
+-----------------------------
+
+The netlist of the first route (``5_route.odb``, written without fill,
+tap and decap cells) went through the scan shift simulation with the new
+chain list (``SCAN_FULL=1 tests/scan/run.sh``), and the database through
+the floorplan check::
+
+    16 passed, 0 failed
+    chain lengths 863, 863, 863, 863, 864, 863, 863, 863, 863, 864, 863, 863, 863, 863, 864, 456
+    Floorplan check: 9 of 9 checks pass
+
 What was not run
 ----------------
 
-No final database, sign-off run or own check was made for this pass, and
-no ECO. The hold buffers of the routed repair are not in the counts above.
+No final database, sign-off run or other own check was made for this pass,
+and no ECO. The hold buffers of the routed repair are not in the counts above.
 The placement and the tree stage ran on 5 cores and routing on 14, so this
 pass does not repeat at the release's core count.
