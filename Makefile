@@ -52,7 +52,7 @@ CTS_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):CTS $(RESULTS)/3_place.odb $(RESULT
 	flow/scripts/sram_report.tcl
 ROUTE_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Routing $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
 REPAIR_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Routed\ repair $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
-	flow/scripts/route_repair.tcl flow/scripts/sram_report.tcl
+	flow/scripts/route_repair.tcl flow/scripts/route_changed.tcl flow/scripts/sram_report.tcl
 CLOSE_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Closing\ ECO $(RESULTS)/6_1_repaired.odb $(RESULTS)/6_1_repaired.sdc \
 	flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl
 FINAL_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Final\ report $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc
@@ -128,14 +128,34 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 	$(ORFS) do-route
 	touch $@
 
-# Repair on the extracted wires of the routed database, then a new route
+# Route the nets that a repair unwired, around the others: ORFS command, results folder, input,
+# output and name stem. Each attempt runs in a session of its own, and one that leaves nets to
+# route again writes STEM_N for the next.
+ROUTE_ATTEMPTS := 3
+
+define route_changed
+	rm -f $(2)/$(4).odb
+	input=$(3); \
+	for attempt in $$(seq 1 $(ROUTE_ATTEMPTS)); do \
+		$(1) run RUN_SCRIPT=$(abspath flow/scripts/route_changed.tcl) RUN_LOG_NAME_STEM=$(5)_$$attempt \
+			OBS_ROUTE_INPUT=$$input OBS_ROUTE_OUTPUT=$(4) OBS_ROUTE_STEM=$(5) \
+			OBS_ROUTE_ATTEMPT=$$attempt OBS_ROUTE_ATTEMPTS=$(ROUTE_ATTEMPTS) \
+			OBS_ROUTE_SUMMARY=5_4_repair.txt || exit 1; \
+		if [ -f $(2)/$(4).odb ]; then break; fi; \
+		input=$(5)_$$attempt; \
+	done; \
+	test -f $(2)/$(4).odb
+endef
+
+# Repair on the extracted wires of the routed database, then a route of the changed nets alone
 $(STAMPS)/repair.key: $(STAMPS)/route.done FORCE
 	@$(STAGE_KEY) $@ "$(DONT_USE)" $(REPAIR_INPUTS)
 
 $(STAMPS)/repair.done: $(STAMPS)/repair.key
 	@echo "== routed repair"
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair \
-		OBS_REPAIR_INPUT=5_route OBS_REPAIR_OUTPUT=6_1_repaired
+		OBS_REPAIR_INPUT=5_route OBS_REPAIR_OUTPUT=5_4_edited
+	$(call route_changed,$(ORFS),$(RESULTS),5_4_edited,6_1_repaired,5_4_route)
 	touch $@
 
 # Closing ECO on the repaired database: threshold-voltage swaps only, so no wire changes
@@ -173,7 +193,8 @@ ORFS_ECO := taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 ECO_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Routed\ repair $(FLOW_CONFIG):Closing\ ECO \
 	$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc eco/replace_banned.tcl flow/scripts/route_repair.tcl \
-	flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl flow/scripts/sram_report.tcl $(ECO_STAMPS)/kit.key
+	flow/scripts/route_changed.tcl flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl \
+	flow/scripts/sram_report.tcl $(ECO_STAMPS)/kit.key
 
 .PHONY: eco variant-kit
 eco: $(ECO_STAMPS)/eco.done
@@ -222,7 +243,8 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.key
 eco-round:
 	@echo "== ECO round $(ECO_ROUND), from $(ECO_ROUND_INPUT)"
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair_$(ECO_ROUND) \
-		OBS_REPAIR_INPUT=$(ECO_ROUND_INPUT) OBS_REPAIR_OUTPUT=6_1_repaired
+		OBS_REPAIR_INPUT=$(ECO_ROUND_INPUT) OBS_REPAIR_OUTPUT=5_4_edited
+	$(call route_changed,$(ORFS_ECO),$(ECO_RESULTS),5_4_edited,6_1_repaired,5_4_route_round$(ECO_ROUND))
 	cp $(ECO_OUT)/reports/5_4_repair.txt $(ECO_OUT)/reports/5_4_repair_round$(ECO_ROUND).txt
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/route_eco.tcl) RUN_LOG_NAME_STEM=5_5_close_$(ECO_ROUND) \
 		OBS_CLOSE_INPUT=6_1_repaired OBS_CLOSE_OUTPUT=6_1_fill

@@ -501,22 +501,42 @@ sets no fan-out limit, and sign-off reads none from the mode files.
 After detailed routing, ``make repair`` (``flow/scripts/route_repair.tcl``)
 extracts the routed wires as sign-off does, with the kit's rules and its via
 resistances, and reads the result at both corners. It then repairs slew and
-capacitance, setup at the slow corner and hold at both corners, on those
-parasitics. New and changed nets carry no wire estimate in that session,
-and the new route moves the wires of large nets, so slew is repaired to 25%
-under the limit (in ``route_p4`` two nets of 62 and 91 loads came 19%
-higher on the new route than on the first), setup to a 12 ps margin and
+capacitance to the 10% margin of the other stages, setup at the slow corner
+and hold at both corners, on those parasitics. New and changed nets carry no
+wire estimate in that session, so setup is repaired to a 12 ps margin and
 hold to 10 ps. Unchanged cells are locked while the new ones are legalized.
-Every signal net is then routed again from a fresh global route, and the
-fill is placed. The stage's report (``5_4_repair.txt``) gives the figures
-before the repair and each SRAM's clock lead, worst input hold and worst
-read setup. A detailed route over the kept wires of a repaired database
-went to over 1.3 million violations in its first pass three times: in run
-``route_p2``, in the ECO trial recorded with ``route_p5``, which removed the
-wires of the changed nets only, and in run ``route_p6``, in which the
-global router gave the changed nets new guides in incremental mode (2.2
-million at 60% of the pass). So the new route covers every net. The stage's output is what the final
-report, the GDS and sign-off read.
+The global router runs in incremental mode around the edits and gives each
+net that they touched a new global route. Those nets lose their wires, and
+so would any net with a wire on M1 inside a new or changed cell.
+
+``flow/scripts/route_changed.tcl`` then routes the unwired nets alone, in a
+session without the parasitics (with them, the detailed router ran the
+machine out of memory). Every net that still has a wire is held: its wire
+is copied into special wires, its own wire and its guides are set aside,
+and the net is marked special, so the detailed router takes it as fixed
+metal, routes around it and never moves it. After the route the held nets
+get their wires and guides back unchanged. Each route stops after six
+passes on 8 threads: the seventh, the router's first stubborn-tiles pass,
+grew past 37 GB without fixing any of the violations left, which lie
+against held wires that it cannot move. A net that the router names in a
+violation at the end, or whose pin it cannot reach (DRT-1231), therefore
+loses its wire, and the route runs again with every other net held, up to
+three attempts in all. Each attempt runs in a session of its own, because
+a second route in one session rejected the guides of the nets given back
+to it. The access points of the first route are removed before each
+route, because the router crashed while it wrote its own over them. The
+stage's report (``5_4_repair.txt``) gives the figures before the repair,
+each SRAM's clock lead, worst input hold and worst read setup, and for each
+route the nets routed and held, its time and the violations at its end,
+with a count of the nets whose wires differ from the first route.
+
+A detailed route over the kept wires without holding them went to over 1.3
+million violations in its first pass three times (runs ``route_p2`` and
+``route_p6`` and the ECO trial recorded with ``route_p5``): the router
+routes every net that has guides from those guides again, over its own
+kept wires. Until the nets were held, the repair therefore routed every
+net again and kept a 25% slew margin for the moves of large nets on the
+new route.
 
 The new route moves a few endpoints by some ps either way: in run
 ``route_p5`` a 67-load operand net of lane 2 lost 25 ps of setup against
@@ -644,7 +664,8 @@ with the variant as the flow's platform:
    so none is expected, and the step stops if one has no such twin.
 #. The routed repair of the frozen flow runs on the variant: extraction
    with the variant's rules, repair of slew, capacitance, setup and hold,
-   a new route of every signal net, and fill.
+   a route of the nets that the repair changed with every other wire held,
+   and fill.
 #. The closing ECO of the frozen flow runs on the variant's extraction:
    threshold-voltage swaps for what the new route left, no wire changed.
 #. If the closing ECO still counts a pin over its slew limit, the routed

@@ -105,14 +105,20 @@ export SETUP_SLACK_MARGIN = 25
 # The detailed route runs to its end, so that the routed repair judges finished wires.
 
 # Routed repair
-# Slew, capacitance, setup and hold are repaired on the extracted wires of the finished route, and
-# every signal net is then routed again. New and changed nets carry no wire estimate in that step,
-# and the new route moves the wires of large nets, so each repair keeps a margin: slew 25% under
-# the limit (two nets of 62 and 91 loads came 19% higher on a new route than on the first one),
-# setup 12 ps and hold 10 ps.
-export OBS_REPAIR_SLEW_MARGIN = 25
+# Slew, capacitance, setup and hold are repaired on the extracted wires of the finished route.
+# Only the nets that the repair changes are routed again, and every other wire stays as it was
+# judged, so slew keeps the 10% margin of the other stages. New and changed nets carry no wire
+# estimate in that step, so setup keeps 12 ps and hold 10 ps.
+export OBS_REPAIR_SLEW_MARGIN = 10
 export OBS_REPAIR_SETUP_MARGIN = 12
 export OBS_REPAIR_HOLD_MARGIN = 10
+
+# The route of the changed nets runs on 8 threads whatever NUM_CORES is, and stops after six
+# passes. Its first stubborn-tiles pass (the seventh) grew past 37 GB on 8 threads and past the
+# machine's 47 GB on 14, without fixing any of the 57 violations left. The nets in the violations
+# that remain after six passes are routed again with every other net held.
+export OBS_ROUTE_THREADS = 8
+export OBS_ROUTE_PASSES = 6
 
 # Closing ECO
 # The new route of the routed repair moves a few endpoints by a few ps. The closing ECO mends them

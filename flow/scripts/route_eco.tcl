@@ -1,6 +1,6 @@
 # Closing ECO on the routed database
 #
-# The routed repair routes every net again after its edits, and the new wires move the slack of a
+# The routed repair routes the nets that it changed again, and their new wires move the slack of a
 # few endpoints by a few ps either way. This stage mends what is left without touching a wire:
 # it only swaps cells between threshold voltages. The kit's L, R and SL flavours of a cell have the
 # same size and the same pin and obstruction shapes on every routing layer, so the route stays as

@@ -40,34 +40,85 @@ extract_and_read $::env(RESULTS_DIR)/5_4_repair_before.spef
 report_repair $summary_file before
 report_sram_timing $summary_file "routing, before repair"
 
-# Note each cell's place and master
+# Start the global router in incremental mode
+# The resizer's edits below call the router, which must be in this mode to take them. At the end
+# it gives every net that the edits touched a new global route and new guides.
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# Hand the router any net without wires
+# An earlier session can leave nets unwired (the ECO's replaced cells). Taking one pin off such a
+# net and putting it back marks the net for the incremental route.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  set iterm [lindex [$net getITerms] 0]
+  $iterm disconnect
+  $iterm connect $net
+  incr unwired
 }
-set cells_before [llength [$block getInsts]]
+puts "route_repair: $unwired nets without wires given to the router"
+
+# Note each cell's place and master, and each net's pins and wires
+proc terminals_of {net} {
+  set names [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+  foreach bterm [$net getBTerms] {
+    lappend names [$bterm getName]
+  }
+  return [lsort $names]
+}
+
+# A wire's signature is its entry and segment counts and four of its entries spread along it
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set entries [$wire length]
+  set signature [list $entries [$wire count]]
+  foreach index [list 0 [expr {$entries / 3}] [expr {2 * $entries / 3}] [expr {$entries - 1}]] {
+    lappend signature [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $signature
+}
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set terminals_before [dict create]
+set wires_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set terminals_before [$net getName] [terminals_of $net]
+    dict set wires_before [$net getName] [wire_signature $net]
+  }
+}
 
 # Repair slew, capacitance and timing on the extracted wires
-# New and changed nets have no wire estimate here, so the margins cover their wires and the new route.
-# A large net's slew rests on its detailed wires, which the placement estimate undercounts by up to
-# 3.75 times, so only this step can see it, and its margin covers the new route.
+# New and changed nets have no wire estimate here, so the margins cover their wires. Every other
+# net keeps the wires that are judged here.
 repair_design -verbose -slew_margin $::env(OBS_REPAIR_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -verbose -setup_margin $::env(OBS_REPAIR_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -verbose -hold_margin $::env(OBS_REPAIR_HOLD_MARGIN) -setup_margin 0
 
 # Legalize the new and changed cells around the others
-set changed 0
+set changed_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
   set now [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $now} {
     $inst setPlacementStatus LOCKED
   } else {
-    incr changed
+    lappend changed_cells $inst
   }
 }
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -80,45 +131,123 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 set report [open $summary_file a]
-puts $report "cells before repair $cells_before, after [llength [$block getInsts]], new or changed $changed"
+puts $report "cells before repair [dict size $cells_before], after [llength [$block getInsts]],\
+  new or changed [llength $changed_cells]"
 close $report
 
-# Route every signal net again
-# A detailed route over the old wires of a repaired database stopped on millions of violations and
-# broken nets, so every signal wire is removed and global and detailed routing run afresh.
-set removed 0
+# Route the changed nets globally
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
+
+# Find the nets to route again
+# A net is routed again when its pins changed or one of its cells is new, moved or resized.
+set reroute [dict create]
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] pins
+    }
+  }
+}
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $reroute $name]} {
     continue
   }
+  if {![dict exists $terminals_before $name] || [dict get $terminals_before $name] ne [terminals_of $net]} {
+    dict set reroute $name pins
+  }
+}
+
+# A kept wire on M1 or V1 inside a new or changed cell would short its pins, so that net goes too
+set micron [$block getDbUnitsPerMicron]
+set bucket_size [expr {5 * $micron}]
+set cell_buckets [dict create]
+foreach inst $changed_cells {
+  set box [$inst getBBox]
+  set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  for {set x [expr {[$box xMin] / $bucket_size}]} {$x <= [$box xMax] / $bucket_size} {incr x} {
+    for {set y [expr {[$box yMin] / $bucket_size}]} {$y <= [$box yMax] / $bucket_size} {incr y} {
+      dict lappend cell_buckets "$x $y" $rect
+    }
+  }
+}
+
+proc inside_changed_cell {x y} {
+  global cell_buckets bucket_size
+  set bucket "[expr {$x / $bucket_size}] [expr {$y / $bucket_size}]"
+  if {![dict exists $cell_buckets $bucket]} {
+    return 0
+  }
+  foreach rect [dict get $cell_buckets $bucket] {
+    lassign $rect x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set iterator [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set clashing 0
+foreach net [$block getNets] {
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $reroute [$net getName]]} {
+    continue
+  }
+  $iterator begin $wire
+  set clash 0
+  while {!$clash && [$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getBottomLayer]
+        lassign [$shape getViaXY] x y
+      } else {
+        set layer [$shape getTechLayer]
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      }
+      if {[$layer getName] eq "M1" && [inside_changed_cell $x $y]} {
+        set clash 1
+        break
+      }
+    }
+  }
+  if {$clash} {
+    dict set reroute [$net getName] clash
+    incr clashing
+  }
+}
+odb::delete_dbWirePathItr $iterator
+
+# Remove the wires of the nets to route again
+set removed 0
+dict for {name reason} $reroute {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
     incr removed
   }
 }
-puts "route_repair: removed the wires of $removed nets"
-source $::env(FASTROUTE_TCL)
-pin_access
-global_route -congestion_iterations 30 -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt
-repair_antennas -iterations 5
-check_placement -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -drc_report_iter_step 5 -verbose 1
-if {![design_is_routed]} {
-  error "route_repair: the design has unrouted nets"
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_repair_antennas.log
+set report [open $summary_file a]
+puts $report "nets to route again [dict size $reroute], [expr {[dict size $reroute] - $clashing}] changed and\
+  $clashing with a wire on M1 inside a changed cell, wires removed $removed"
+close $report
 
-# Fill and save
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# Save the edited database and the wire signatures
+# The route of the removed nets runs in a session of its own, without the timer and the
+# parasitics, which left too little memory for the detailed router here.
+set signatures [open $::env(RESULTS_DIR)/$::env(OBS_REPAIR_OUTPUT).wires w]
+dict for {name signature} $wires_before {
+  puts $signatures [list $name $signature]
+}
+close $signatures
 orfs_write_db $::env(RESULTS_DIR)/$::env(OBS_REPAIR_OUTPUT).odb
 file copy -force $::env(RESULTS_DIR)/$::env(OBS_REPAIR_INPUT).sdc $::env(RESULTS_DIR)/$::env(OBS_REPAIR_OUTPUT).sdc
-
-# Record the cell count
-# The final report and sign-off extract the new route, so it is not extracted again here.
-set report [open $summary_file a]
-puts $report "cells after the new route [llength [$block getInsts]] with fill"
-close $report

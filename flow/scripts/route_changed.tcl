@@ -1,0 +1,262 @@
+# Route of the changed nets
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(OBS_ROUTE_INPUT).odb $::env(OBS_ROUTE_INPUT).sdc
+set_thread_count $::env(OBS_ROUTE_THREADS)
+set block [ord::get_db_block]
+set summary_file $::env(REPORTS_DIR)/$::env(OBS_ROUTE_SUMMARY)
+
+# A wire's signature is its entry and segment counts and four of its entries spread along it
+proc wire_signature {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set entries [$wire length]
+  set signature [list $entries [$wire count]]
+  foreach index [list 0 [expr {$entries / 3}] [expr {2 * $entries / 3}] [expr {$entries - 1}]] {
+    lappend signature [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $signature
+}
+
+# The shapes of a net's wire: layer or via, then the box or the via's origin
+proc wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via $via {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list box [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $iterator
+  return $shapes
+}
+
+# A net's guides, kept while it is held
+proc guides_of {net} {
+  lmap guide [$net getGuides] {
+    set box [$guide getBox]
+    list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm]
+  }
+}
+
+proc restore_guides {net guides} {
+  foreach guide $guides {
+    lassign $guide layer via_layer x1 y1 x2 y2 congested to_term
+    set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+    $created setIsConnectedToTerm $to_term
+  }
+}
+
+# Hold a net: its wire shapes become special boxes and its wire is set aside
+# The detailed router treats a special net as fixed metal, routes around it and never moves it.
+# Its guides are set aside too, since the router rejects guides that reach no pin it routes.
+set held {}
+proc hold_net {net shapes} {
+  global held
+  set wire [$net getWire]
+  set special_wire [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - via x y
+      odb::dbSBox_create $special_wire $via $x $y NONE
+    } else {
+      lassign $shape - layer x1 y1 x2 y2
+      odb::dbSBox_create $special_wire $layer $x1 $y1 $x2 $y2 NONE
+    }
+  }
+  lappend held [list $net $wire [guides_of $net]]
+  $net clearGuides
+  $wire detach
+  $net setSpecial
+}
+
+# Give every held net its wire and guides again
+proc release_held_nets {} {
+  global held
+  foreach entry $held {
+    lassign $entry net wire guides
+    $net destroySWires
+    $net clearSpecial
+    $wire attach $net
+    restore_guides $net $guides
+  }
+  set held {}
+}
+
+# Remove the access points of the earlier route
+# The detailed router crashed while it wrote its own access points over those of the first route
+# (in dbITerm::setAccessPoint), and it finds the pins' access again in seconds without them.
+proc clear_access_points {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+  }
+}
+
+# The nets named in a detailed-route violation report
+proc violation_nets {report_file} {
+  set names {}
+  if {![file exists $report_file]} {
+    return $names
+  }
+  set report [open $report_file]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "*srcs:*" $line]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend names $name
+      }
+    }
+  }
+  close $report
+  return [lsort -unique $names]
+}
+
+proc count_violations {report_file} {
+  if {![file exists $report_file]} {
+    return 0
+  }
+  set report [open $report_file]
+  set count [llength [regexp -all -inline -line {^\s*violation type} [read $report]]]
+  close $report
+  return $count
+}
+
+# Route the unwired nets around the held ones
+# Every net with a wire is held, so the detailed router works on the unwired nets alone. A net
+# that it cannot reach (DRT-1231), or that is named in a violation at the end, loses its wire, and
+# the database is written for another attempt in a new session. The router keeps state from one
+# call to the next in a session: a second call rejected the guides of the nets given back to it.
+set attempt $::env(OBS_ROUTE_ATTEMPT)
+set held_count 0
+set to_route 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr to_route
+    }
+    continue
+  }
+  hold_net $net [wire_shapes [$net getWire]]
+  incr held_count
+}
+puts "route_changed: attempt $attempt routes $to_route nets around $held_count held ones"
+set drc_report $::env(REPORTS_DIR)/$::env(OBS_ROUTE_STEM)_drc_$attempt.rpt
+file delete -force $drc_report
+clear_access_points
+set route_start [clock seconds]
+# The last pass is given by its number, counted from 0
+set failed [catch {detailed_route -output_drc $drc_report -verbose 1 \
+                   -droute_end_iter [expr {$::env(OBS_ROUTE_PASSES) - 1}]} message]
+set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+release_held_nets
+
+# Find the nets to route again
+set retry {}
+if {$failed} {
+  if {![regexp {DRT-1231} $message]} {
+    error "route_changed: detailed route failed: $message"
+  }
+  foreach name [regexp -all -inline {[^\s,;:()]+} $message] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set iterm [$block findITerm $name]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend retry $net
+    }
+  }
+  if {[llength $retry] == 0} {
+    error "route_changed: no net found in the detailed route's failure: $message"
+  }
+  set outcome "stopped on DRT-1231"
+  set violations -1
+} else {
+  foreach name [violation_nets $drc_report] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend retry $net
+    }
+  }
+  set violations [count_violations $drc_report]
+  set outcome "$violations violations"
+}
+set retry [lsort -unique $retry]
+set report [open $summary_file a]
+puts $report [format "detailed route attempt %d: %d nets routed around %d held, %.1f minutes, %s" \
+  $attempt $to_route $held_count $route_minutes $outcome]
+close $report
+
+# Write the database for another attempt
+if {[llength $retry] > 0 && $attempt < $::env(OBS_ROUTE_ATTEMPTS)} {
+  puts "route_changed: [llength $retry] nets named by the detailed route are routed again"
+  foreach net $retry {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set next $::env(RESULTS_DIR)/$::env(OBS_ROUTE_STEM)_$attempt
+  orfs_write_db $next.odb
+  file copy -force $::env(RESULTS_DIR)/$::env(OBS_ROUTE_INPUT).sdc $next.sdc
+  file copy -force $::env(RESULTS_DIR)/$::env(OBS_ROUTE_INPUT).wires $next.wires
+  exit
+}
+if {![design_is_routed]} {
+  error "route_changed: the design has unrouted nets"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/$::env(OBS_ROUTE_STEM)_antennas.log
+
+# Count the nets whose wires changed
+set wires_before [dict create]
+set signatures [open $::env(RESULTS_DIR)/$::env(OBS_ROUTE_INPUT).wires]
+while {[gets $signatures line] >= 0} {
+  dict set wires_before {*}$line
+}
+close $signatures
+set nets 0
+set changed_wires 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  incr nets
+  set name [$net getName]
+  if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_signature $net]} {
+    incr changed_wires
+  }
+}
+set report [open $summary_file a]
+puts $report "detailed route: signal nets $nets, wires changed $changed_wires, violations at the end $violations"
+close $report
+
+# Fill and save
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/$::env(OBS_ROUTE_OUTPUT).odb
+file copy -force $::env(RESULTS_DIR)/$::env(OBS_ROUTE_INPUT).sdc $::env(RESULTS_DIR)/$::env(OBS_ROUTE_OUTPUT).sdc
