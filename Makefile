@@ -52,7 +52,8 @@ CTS_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):CTS $(RESULTS)/3_place.odb $(RESULT
 	flow/scripts/sram_report.tcl
 ROUTE_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Routing $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
 REPAIR_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Routed\ repair $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
-	flow/scripts/route_repair.tcl flow/scripts/route_changed.tcl flow/scripts/sram_report.tcl
+	flow/scripts/route_extract.tcl flow/scripts/route_repair.tcl flow/scripts/route_changed.tcl \
+	flow/scripts/wires.tcl flow/scripts/sram_report.tcl
 CLOSE_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Closing\ ECO $(RESULTS)/6_1_repaired.odb $(RESULTS)/6_1_repaired.sdc \
 	flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl
 FINAL_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Final\ report $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc
@@ -153,8 +154,10 @@ $(STAMPS)/repair.key: $(STAMPS)/route.done FORCE
 
 $(STAMPS)/repair.done: $(STAMPS)/repair.key
 	@echo "== routed repair"
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_extract.tcl) RUN_LOG_NAME_STEM=5_4_extract \
+		OBS_EXTRACT_INPUT=5_route OBS_EXTRACT_SPEF=5_4_repair_before.spef
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair \
-		OBS_REPAIR_INPUT=5_route OBS_REPAIR_OUTPUT=5_4_edited
+		OBS_REPAIR_INPUT=5_route OBS_REPAIR_SPEF=5_4_repair_before.spef OBS_REPAIR_OUTPUT=5_4_edited
 	$(call route_changed,$(ORFS),$(RESULTS),5_4_edited,6_1_repaired,5_4_route)
 	touch $@
 
@@ -192,9 +195,10 @@ ORFS_ECO := taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	LOG_DIR=$(abspath $(ECO_OUT)/logs) OBJECTS_DIR=$(abspath $(ECO_OUT)/objects) \
 	RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 ECO_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Routed\ repair $(FLOW_CONFIG):Closing\ ECO \
-	$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc eco/replace_banned.tcl flow/scripts/route_repair.tcl \
-	flow/scripts/route_changed.tcl flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl \
-	flow/scripts/sram_report.tcl $(ECO_STAMPS)/kit.key
+	$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc eco/replace_banned.tcl flow/scripts/route_extract.tcl \
+	flow/scripts/route_repair.tcl flow/scripts/route_changed.tcl flow/scripts/route_eco.tcl \
+	flow/scripts/route_eco_apply.tcl flow/scripts/wires.tcl flow/scripts/sram_report.tcl \
+	$(ECO_STAMPS)/kit.key
 
 .PHONY: eco variant-kit
 eco: $(ECO_STAMPS)/eco.done
@@ -242,8 +246,10 @@ $(ECO_STAMPS)/eco.done: $(ECO_STAMPS)/eco.key
 .PHONY: eco-round
 eco-round:
 	@echo "== ECO round $(ECO_ROUND), from $(ECO_ROUND_INPUT)"
+	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/route_extract.tcl) RUN_LOG_NAME_STEM=5_4_extract_$(ECO_ROUND) \
+		OBS_EXTRACT_INPUT=$(ECO_ROUND_INPUT) OBS_EXTRACT_SPEF=5_4_repair_before.spef
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/route_repair.tcl) RUN_LOG_NAME_STEM=5_4_repair_$(ECO_ROUND) \
-		OBS_REPAIR_INPUT=$(ECO_ROUND_INPUT) OBS_REPAIR_OUTPUT=5_4_edited
+		OBS_REPAIR_INPUT=$(ECO_ROUND_INPUT) OBS_REPAIR_SPEF=5_4_repair_before.spef OBS_REPAIR_OUTPUT=5_4_edited
 	$(call route_changed,$(ORFS_ECO),$(ECO_RESULTS),5_4_edited,6_1_repaired,5_4_route_round$(ECO_ROUND))
 	cp $(ECO_OUT)/reports/5_4_repair.txt $(ECO_OUT)/reports/5_4_repair_round$(ECO_ROUND).txt
 	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/scripts/route_eco.tcl) RUN_LOG_NAME_STEM=5_5_close_$(ECO_ROUND) \

@@ -498,9 +498,16 @@ tried before (run ``route_p4a``): the resizer met it with chains of BUFx2
 that cost 234 ps of setup after placement, and it was taken out. The flow
 sets no fan-out limit, and sign-off reads none from the mode files.
 
-After detailed routing, ``make repair`` (``flow/scripts/route_repair.tcl``)
-extracts the routed wires as sign-off does, with the kit's rules and its via
-resistances, and reads the result at both corners. It then repairs slew and
+After detailed routing, ``make repair`` extracts the routed wires as
+sign-off does, with the kit's rules and its via resistances
+(``flow/scripts/route_extract.tcl``). The extraction runs in a session of
+its own and writes only the parasitics, because the extractor rewrites
+every wire in its own order and drops most of the router's patch
+rectangles (192,348 of them became 2,067 on run ``route_p6``'s first
+route). A database written after it carries wires that break the spacing,
+enclosure and minimum-area rules that the route had met.
+``flow/scripts/route_repair.tcl`` reads the parasitics at both corners on
+the unchanged database. It then repairs slew and
 capacitance to the 10% margin of the other stages, setup at the slow corner
 and hold at both corners, on those parasitics. New and changed nets carry no
 wire estimate in that session, so setup is repaired to a 12 ps margin and
@@ -532,11 +539,12 @@ with a count of the nets whose wires differ from the first route.
 
 A detailed route over the kept wires without holding them went to over 1.3
 million violations in its first pass three times (runs ``route_p2`` and
-``route_p6`` and the ECO trial recorded with ``route_p5``): the router
+``route_p6`` and the ECO trial recorded with ``route_p5``). The router
 routes every net that has guides from those guides again, over its own
-kept wires. Until the nets were held, the repair therefore routed every
-net again and kept a 25% slew margin for the moves of large nets on the
-new route.
+kept wires, and in each of those attempts the kept wires were the ones
+that the extraction in the same session had rewritten. Until the nets were
+held, the repair therefore routed every net again and kept a 25% slew
+margin for the moves of large nets on the new route.
 
 The new route moves a few endpoints by some ps either way: in run
 ``route_p5`` a 67-load operand net of lane 2 lost 25 ps of setup against

@@ -34,7 +34,13 @@ release_1_0 (ECO)   signoff     +9.1           0                    +7.3        
 route_p6 (placed)   placement   -22.3          -117.6               -11.9       0         n/a     14,768
 route_p6 (routed)   extraction  +13.2          0                    -5.2        0         0       n/a
 route_p6 (repair)   repair      n/a            n/a                  n/a         n/a       2.2 M   n/a
+route_p7 (repair)   extraction  +13.2          0                    +5.2        0         0       n/a
+route_p7            signoff     +13.2          0                    +5.2        0         0 (1)   15,366
+route_p7 (ECO)      extraction  +6.9           0                    +10.1       0         0       n/a
 ==================  ==========  =============  ===================  ==========  ========  ======  ==========
+
+(1) The detailed router's own count. Sign-off's routing and drc checks failed on the same
+database (``runs/route_p7.rst``).
 
 Records
 -------
@@ -80,3 +86,9 @@ Records
   changed nets alone, which failed (``route_p6 (routed)`` is the routed
   repair's extraction of the first route, ``route_p6 (repair)`` the
   violations at which that route was stopped)
+* ``route_p7.rst``: the routed repair on ``route_p6``'s first route with
+  every unchanged net held, so that only the changed nets are routed, then
+  the closing ECO, the final report, sign-off's run on the frozen database
+  (failed on the wires in routing, drc and lvs) and the ECO (``route_p7
+  (repair)`` is the closing ECO's extraction of the repaired database,
+  ``route_p7 (ECO)`` the ECO's closing extraction)

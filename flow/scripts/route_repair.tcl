@@ -3,25 +3,21 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(OBS_REPAIR_INPUT).odb $::env(OBS_REPAIR_INPUT).sdc
 source $::env(OBS_FLOW_SCRIPTS)/sram_report.tcl
+source $::env(OBS_FLOW_SCRIPTS)/wires.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set summary_file $::env(REPORTS_DIR)/5_4_repair.txt
 close [open $summary_file w]
 
-# Extract the routed wires as sign-off does
-# Sign-off gives the cut layers the platform's via resistances, in ohms a cut, before extraction.
-# One set of rules serves both corners.
-proc extract_and_read {spef} {
-  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+# Read the parasitics of the routed wires
+# They are extracted in a session of their own, because the extractor rewrites the wires. Sign-off's
+# via resistances are set here as well, for the estimates of new and changed nets.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
+read_spef -corner slow $::env(RESULTS_DIR)/$::env(OBS_REPAIR_SPEF)
+read_spef -corner fast $::env(RESULTS_DIR)/$::env(OBS_REPAIR_SPEF)
 
 # Record slack, slew and capacitance
 proc report_repair {file step} {
@@ -36,7 +32,6 @@ proc report_repair {file step} {
   close $report
 }
 
-extract_and_read $::env(RESULTS_DIR)/5_4_repair_before.spef
 report_repair $summary_file before
 report_sram_timing $summary_file "routing, before repair"
 
@@ -71,20 +66,6 @@ proc terminals_of {net} {
     lappend names [$bterm getName]
   }
   return [lsort $names]
-}
-
-# A wire's signature is its entry and segment counts and four of its entries spread along it
-proc wire_signature {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set entries [$wire length]
-  set signature [list $entries [$wire count]]
-  foreach index [list 0 [expr {$entries / 3}] [expr {2 * $entries / 3}] [expr {$entries - 1}]] {
-    lappend signature [$wire getOpcode $index] [$wire getData $index]
-  }
-  return $signature
 }
 
 set cells_before [dict create]
@@ -188,44 +169,28 @@ proc inside_changed_cell {x y} {
   return 0
 }
 
-set iterator [odb::new_dbWirePathItr]
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
 set clashing 0
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {[$net isSpecial] || $wire eq "NULL" || [dict exists $reroute [$net getName]]} {
     continue
   }
-  $iterator begin $wire
-  set clash 0
-  while {!$clash && [$iterator getNextPath $path]} {
-    while {[$iterator getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layer [$via getBottomLayer]
-        lassign [$shape getViaXY] x y
-      } else {
-        set layer [$shape getTechLayer]
-        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
-        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
-      }
-      if {[$layer getName] eq "M1" && [inside_changed_cell $x $y]} {
-        set clash 1
-        break
-      }
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - via x y
+      set layer [$via getBottomLayer]
+    } else {
+      lassign $shape - layer x1 y1 x2 y2
+      set x [expr {($x1 + $x2) / 2}]
+      set y [expr {($y1 + $y2) / 2}]
+    }
+    if {[$layer getName] eq "M1" && [inside_changed_cell $x $y]} {
+      dict set reroute [$net getName] clash
+      incr clashing
+      break
     }
   }
-  if {$clash} {
-    dict set reroute [$net getName] clash
-    incr clashing
-  }
 }
-odb::delete_dbWirePathItr $iterator
 
 # Remove the wires of the nets to route again
 set removed 0
