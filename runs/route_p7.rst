@@ -7,7 +7,9 @@ new way of keeping every wire that the repair does not touch. It then went
 on through the closing ECO and the final report, sign-off's run on the
 frozen database and the ECO. The route of the changed nets worked in both
 routed repairs, and sign-off failed on the frozen database's wires in three
-checks (routing, drc and lvs), with the cause not yet settled.
+checks (routing, drc and lvs). The cause, found at the end, is the
+extraction in the repair's own session, which had rewritten the kept
+wires. The fix was committed and run through the repair only.
 
 The build folder's placement stage was made before the placement-stage
 shift hold report was taken out of the flow, so its key differed from
@@ -25,7 +27,7 @@ cleared the guides of the unchanged nets and kept their wires, and its
 first pass ended at 315 violations, but each later pass still walked the
 whole die among 109,000 kept regular nets. The fix is to take the
 unchanged nets out of the router's hands altogether. In a session without
-the timer, each net that still has a wire is held: its wire shapes are
+the parasitics, each net that still has a wire is held: its wire shapes are
 copied into special wires (109,103 nets, 2.1 million boxes, in 27 seconds),
 its own wire is detached and set aside with its guides, and the net is
 marked special. The router then sees fixed metal of that net, routes only
@@ -57,7 +59,7 @@ Three faults showed on the way, each in a trial on this database:
   back to it (``DRT-0218 Guide is not connected to design`` on 43 nets,
   and ``DRT-0215 Pin not covered by guide`` on every pin of those nets),
   though the same guides, put back in a session that had not routed yet,
-  passed. The router keeps state from one call to the next. So each
+  passed. The router appears to keep state from one call to the next. So each
   attempt is a session of its own, which writes the database for the next.
 
 Repair and route
@@ -259,11 +261,29 @@ final report writes the final database before it extracts.
 
 The fix moves the extraction into a session of its own
 (``flow/scripts/route_extract.tcl``), which writes the parasitics alone,
-and the repair reads them on the unchanged database. It was committed at
-the end of the session and started on this pass's first route; whether the
-held wires then keep their patches through to the final database, and
-whether sign-off's routing, drc and lvs pass, is the first thing to check
-in the next pass.
+and the repair reads them on the unchanged database. Run again on this
+pass's first route, the repair gave the same figures (777 new cells, 1,550
+nets to route), and its database kept the wires whole: 6,915,412 entries
+with 191,122 patches in 108,528 wired nets, and 236 entries for
+``_001498_``. The first attempt of the route then ended as before::
+
+    detailed route attempt 1: 1552 nets routed around 108528 held, 19.2 minutes, 57 violations
+    detailed route attempt 2: 106 nets routed around 109974 held, 11.6 minutes, 0 violations
+    detailed route: signal nets 110175, wires changed 1589, violations at the end 0
+
+The repaired database holds 6,988,582 wire entries with 192,916 patches in
+110,080 wired nets, where the failed one held 3,217,469 with 2,067. The
+closing ECO, the final report and sign-off were not run again on it, so
+whether routing, drc and lvs now pass is the first thing to check in the
+next pass.
+
+A weakness of the holding step was found at the same time. The held nets'
+special wires are built from the wire path iterator, which gives the
+segments and vias of a wire but not its patch rectangles: net ``_000000_``
+has 12 segments, 15 vias and 2 patches, and the iterator gave 27 shapes.
+So the router does not see the held nets' patches, and a new wire can be
+placed against one without a violation in its own report. Sign-off's
+routing check is the only check of that until the patches are held too.
 
 What was not run
 ----------------
