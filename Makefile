@@ -132,7 +132,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 # Route the nets that a repair unwired, around the others: ORFS command, results folder, input,
 # output and name stem. Each attempt runs in a session of its own, and one that leaves nets to
 # route again writes STEM_N for the next.
-ROUTE_ATTEMPTS := 3
+ROUTE_ATTEMPTS := 4
 
 define route_changed
 	rm -f $(2)/$(4).odb

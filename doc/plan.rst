@@ -521,21 +521,35 @@ session without the parasitics (with them, the detailed router ran the
 machine out of memory). Every net that still has a wire is held: its wire
 is copied into special wires, its own wire and its guides are set aside,
 and the net is marked special, so the detailed router takes it as fixed
-metal, routes around it and never moves it. After the route the held nets
-get their wires and guides back unchanged. Each route stops after six
-passes on 8 threads: the seventh, the router's first stubborn-tiles pass,
-grew past 37 GB without fixing any of the violations left, which lie
+metal, routes around it and never moves it. The copy holds the segments,
+the vias and the router's patch rectangles, which are read from the wire's
+own entries because the wire path iterator skips them. After the route the
+held nets get their wires and guides back unchanged. Each route stops after
+six passes on 8 threads: the seventh, the router's first stubborn-tiles
+pass, grew past 37 GB without fixing any of the violations left, which lie
 against held wires that it cannot move. A net that the router names in a
 violation at the end, or whose pin it cannot reach (DRT-1231), therefore
 loses its wire, and the route runs again with every other net held, up to
-three attempts in all. Each attempt runs in a session of its own, because
-a second route in one session rejected the guides of the nets given back
-to it. The access points of the first route are removed before each
-route, because the router crashed while it wrote its own over them. The
-stage's report (``5_4_repair.txt``) gives the figures before the repair,
-each SRAM's clock lead, worst input hold and worst read setup, and for each
-route the nets routed and held, its time and the violations at its end,
-with a count of the nets whose wires differ from the first route.
+four attempts in all. Each attempt runs in a session of its own, because a
+second route in one session rejected the guides of the nets given back to
+it. The access points of the first route are removed before each route,
+because the router crashed while it wrote its own over them.
+
+The router does not report every fault between a wire that it routes and a
+held one. On the final database of run ``route_p8``'s first trial, where
+the router had reported none, sign-off's routing check found 166. With the
+patches held, the 15 end-of-line and spacing faults went away and 151
+corner-spacing faults on M2 and M3 stayed. So after each route, with every
+wire back in place, the router's own check runs over the die (about
+10 minutes on 7 threads). It found all 151. A fault between two nets, one
+of them routed in that attempt, sends both nets to the next attempt, where
+the router sees both wires as its own. Faults within one net are left out:
+the check found 1,234 of them on that database, and sign-off judges those
+against a stock block. The stage's report (``5_4_repair.txt``) gives the
+figures before the repair, each SRAM's clock lead, worst input hold and
+worst read setup, and for each route the nets routed and held, its time,
+the router's violations and the check's faults at its end, with a count of
+the nets whose wires differ from the first route.
 
 A detailed route over the kept wires without holding them went to over 1.3
 million violations in its first pass three times (runs ``route_p2`` and
@@ -553,10 +567,14 @@ the repair's judgement, and a scan hop across two gated branches lost
 move others, so ``make close`` ends the chain with a closing ECO that
 changes no wire: ``flow/scripts/route_eco.tcl`` extracts the repaired
 database as sign-off does and finds threshold-voltage swaps (setup by
-``repair_timing`` with swaps alone, to a 5 ps margin; a hold miss under
+``repair_timing`` with swaps alone, to a 15 ps margin; a hold miss under
 3 ps gets a slower flavour on its launching cells where their setup slack
 allows, then on the clock buffers that launch it, from the leaf up, where
-that raises the design's worst hold slack). The kit's L, R and SL flavours
+that raises the design's worst hold slack). The routed repair aims at
+12 ps of setup on the wires before its route, and the new wires of the nets
+that it changes take some of that, so at a 5 ps margin the swaps left setup
+at +13.2 ps on run ``route_p7``'s frozen database and +6.9 ps on its ECO
+database. The 15 ps margin holds both above release 1.0. The kit's L, R and SL flavours
 of a cell have the same size and the same pin and obstruction shapes on
 every routing layer, so the route stays valid.
 ``flow/scripts/route_eco_apply.tcl`` applies the swaps on the database

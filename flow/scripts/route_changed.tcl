@@ -75,22 +75,25 @@ proc clear_access_points {} {
   }
 }
 
-# The nets named in a detailed-route violation report
-proc violation_nets {report_file} {
-  set names {}
+# The faults of a detailed-route report, each as the list of nets that it names
+# The report escapes the brackets of bus names, and the database names carry none.
+proc violation_net_lists {report_file} {
+  set faults {}
   if {![file exists $report_file]} {
-    return $names
+    return $faults
   }
   set report [open $report_file]
   foreach line [split [read $report] "\n"] {
     if {[string match "*srcs:*" $line]} {
+      set names {}
       foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-        lappend names $name
+        lappend names [string map {\\ {}} $name]
       }
+      lappend faults $names
     }
   }
   close $report
-  return [lsort -unique $names]
+  return $faults
 }
 
 proc count_violations {report_file} {
@@ -111,6 +114,7 @@ proc count_violations {report_file} {
 set attempt $::env(OBS_ROUTE_ATTEMPT)
 set held_count 0
 set to_route 0
+set routed_here [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -118,6 +122,7 @@ foreach net [$block getNets] {
   if {[$net getWire] eq "NULL"} {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
       incr to_route
+      dict set routed_here [$net getName] 1
     }
     continue
   }
@@ -134,6 +139,41 @@ set failed [catch {detailed_route -output_drc $drc_report -verbose 1 \
                    -droute_end_iter [expr {$::env(OBS_ROUTE_PASSES) - 1}]} message]
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
 release_held_nets
+
+# Check the new wires against all the others
+# The router reported no corner-spacing fault between a wire that it routed and a held one, where
+# sign-off's routing check then found 151 on the final database (run route_p8). The router's own
+# check, run over the die with every wire in place, finds each of them. A fault between two nets,
+# one of them routed here, sends both to the next attempt, so that the router sees both wires as
+# its own. Faults within one net are left out, since the check found 1,234 of them on that
+# database where the router had reported none, and sign-off judges them against a stock block.
+set check_nets {}
+set check_faults 0
+if {!$failed} {
+  set check_report $::env(REPORTS_DIR)/$::env(OBS_ROUTE_STEM)_check_$attempt.rpt
+  file delete -force $check_report
+  set die [$block getDieArea]
+  set check_start [clock seconds]
+  drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] \
+    -output_file $check_report -marker_name route_changed_check
+  foreach names [violation_net_lists $check_report] {
+    if {[llength [lsort -unique $names]] < 2} {
+      continue
+    }
+    set here 0
+    foreach name $names {
+      if {[dict exists $routed_here $name]} {
+        set here 1
+      }
+    }
+    if {$here} {
+      incr check_faults
+      lappend check_nets {*}$names
+    }
+  }
+  puts [format "route_changed: the check found %d faults at nets routed here, in %.1f minutes" \
+    $check_faults [expr {([clock seconds] - $check_start) / 60.0}]]
+}
 
 # Find the nets to route again
 set retry {}
@@ -159,14 +199,15 @@ if {$failed} {
   set outcome "stopped on DRT-1231"
   set violations -1
 } else {
-  foreach name [violation_nets $drc_report] {
+  foreach name [concat {*}[violation_net_lists $drc_report] $check_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial]} {
       lappend retry $net
     }
   }
-  set violations [count_violations $drc_report]
-  set outcome "$violations violations"
+  set router_violations [count_violations $drc_report]
+  set violations [expr {$router_violations + $check_faults}]
+  set outcome "$router_violations violations, $check_faults more found by the check"
 }
 set retry [lsort -unique $retry]
 set report [open $summary_file a]

@@ -14,7 +14,65 @@ proc wire_signature {net} {
   return $signature
 }
 
-# The shapes of a net's wire: layer or via, then the box or the via's origin
+# The patch rectangles of a wire, which the path iterator skips
+# A patch is stored as four offsets from the wire's current point, on the layer where the wire
+# then stands. The decoder gives that layer, and the raw entries give the offsets and the point.
+proc wire_patches {wire} {
+  global wire_decoder
+  if {![info exists wire_decoder]} {
+    set wire_decoder [odb::dbWireDecoder]
+  }
+  set decoder $wire_decoder
+  set layers {}
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_RECT} {
+      lappend layers [$decoder getLayer]
+    }
+  }
+  if {[llength $layers] == 0} {
+    return {}
+  }
+
+  # Follow the current point through the raw entries
+  # Entry codes: 1 short, 2 junction (both start at an earlier entry's point), 4 x, 5 y, 14 patch.
+  set patches {}
+  set x 0
+  set y 0
+  set points {}
+  set entries [$wire length]
+  for {set index 0} {$index < $entries} {incr index} {
+    set opcode [expr {[$wire getOpcode $index] & 31}]
+    set data [$wire getData $index]
+    switch -- $opcode {
+      1 -
+      2 {
+        lassign [lindex $points $data] x y
+      }
+      4 {
+        set x $data
+      }
+      5 {
+        set y $data
+      }
+      14 {
+        set corners [list $x $y $x $y]
+        set offsets [list $data {*}[lmap next {1 2 3} {$wire getData [expr {$index + $next}]}]]
+        lassign [lmap corner $corners offset $offsets {expr {$corner + $offset}}] x1 y1 x2 y2
+        set layer [lindex $layers [llength $patches]]
+        lappend patches [list box $layer $x1 $y1 $x2 $y2]
+      }
+    }
+    lappend points [list $x $y]
+  }
+  if {[llength $patches] != [llength $layers]} {
+    error "wire_patches: [llength $patches] patches in the entries of [[$wire getNet] getName],\
+      [llength $layers] from the decoder"
+  }
+  return $patches
+}
+
+# The shapes of a net's wire: layer or via, then the box or the via's origin, patches included
 proc wire_shapes {wire} {
   set shapes {}
   set iterator [odb::new_dbWirePathItr]
@@ -36,5 +94,5 @@ proc wire_shapes {wire} {
     }
   }
   odb::delete_dbWirePathItr $iterator
-  return $shapes
+  return [concat $shapes [wire_patches $wire]]
 }
