@@ -53,7 +53,7 @@ CTS_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):CTS $(RESULTS)/3_place.odb $(RESULT
 ROUTE_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Routing $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc
 REPAIR_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Routed\ repair $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc \
 	flow/scripts/route_extract.tcl flow/scripts/route_repair.tcl flow/scripts/route_changed.tcl \
-	flow/scripts/wires.tcl flow/scripts/sram_report.tcl
+	flow/scripts/route_check.tcl flow/scripts/wires.tcl flow/scripts/sram_report.tcl
 CLOSE_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Closing\ ECO $(RESULTS)/6_1_repaired.odb $(RESULTS)/6_1_repaired.sdc \
 	flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl
 FINAL_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Final\ report $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc
@@ -130,8 +130,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 	touch $@
 
 # Route the nets that a repair unwired, around the others: ORFS command, results folder, input,
-# output and name stem. Each attempt runs in a session of its own, and one that leaves nets to
-# route again writes STEM_N for the next.
+# output and name stem. Each attempt is a route and a check, each in a session of its own, and a
+# check that leaves nets to route again writes STEM_N for the next attempt.
 ROUTE_ATTEMPTS := 4
 
 define route_changed
@@ -139,7 +139,10 @@ define route_changed
 	input=$(3); \
 	for attempt in $$(seq 1 $(ROUTE_ATTEMPTS)); do \
 		$(1) run RUN_SCRIPT=$(abspath flow/scripts/route_changed.tcl) RUN_LOG_NAME_STEM=$(5)_$$attempt \
-			OBS_ROUTE_INPUT=$$input OBS_ROUTE_OUTPUT=$(4) OBS_ROUTE_STEM=$(5) \
+			OBS_ROUTE_INPUT=$$input OBS_ROUTE_STEM=$(5) OBS_ROUTE_ATTEMPT=$$attempt \
+			OBS_ROUTE_SUMMARY=5_4_repair.txt || exit 1; \
+		$(1) run RUN_SCRIPT=$(abspath flow/scripts/route_check.tcl) RUN_LOG_NAME_STEM=$(5)_check_$$attempt \
+			OBS_ROUTE_OUTPUT=$(4) OBS_ROUTE_STEM=$(5) \
 			OBS_ROUTE_ATTEMPT=$$attempt OBS_ROUTE_ATTEMPTS=$(ROUTE_ATTEMPTS) \
 			OBS_ROUTE_SUMMARY=5_4_repair.txt || exit 1; \
 		if [ -f $(2)/$(4).odb ]; then break; fi; \
@@ -196,8 +199,9 @@ ORFS_ECO := taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 ECO_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Routed\ repair $(FLOW_CONFIG):Closing\ ECO \
 	$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc eco/replace_banned.tcl flow/scripts/route_extract.tcl \
-	flow/scripts/route_repair.tcl flow/scripts/route_changed.tcl flow/scripts/route_eco.tcl \
-	flow/scripts/route_eco_apply.tcl flow/scripts/wires.tcl flow/scripts/sram_report.tcl \
+	flow/scripts/route_repair.tcl flow/scripts/route_changed.tcl flow/scripts/route_check.tcl \
+	flow/scripts/route_eco.tcl flow/scripts/route_eco_apply.tcl flow/scripts/wires.tcl \
+	flow/scripts/sram_report.tcl \
 	$(ECO_STAMPS)/kit.key
 
 .PHONY: eco variant-kit

@@ -129,7 +129,7 @@ the IR figures are those of the ECO views.
 What the ECO does: it replaces every banned instance by the smallest
 drive of the same function at x1 or above, extracts the frozen database
 with the variant's rules, repairs slew, capacitance, setup and hold, routes
-the nets that the repair changed while every other wire is held, ends with
+every signal net again from its guides, ends with
 the closing ECO's threshold-voltage swaps, and streams the GDS with the variant's cells. The repair and the
 closing ECO run a second time while a pin is still over its slew limit.
 

@@ -516,49 +516,69 @@ The global router runs in incremental mode around the edits and gives each
 net that they touched a new global route. Those nets lose their wires, and
 so would any net with a wire on M1 inside a new or changed cell.
 
-``flow/scripts/route_changed.tcl`` then routes the unwired nets alone, in a
-session without the parasitics (with them, the detailed router ran the
-machine out of memory). Every net that still has a wire is held: its wire
-is copied into special wires, its own wire and its guides are set aside,
-and the net is marked special, so the detailed router takes it as fixed
-metal, routes around it and never moves it. The copy holds the segments,
-the vias and the router's patch rectangles, which are read from the wire's
-own entries because the wire path iterator skips them. After the route the
-held nets get their wires and guides back unchanged. Each route stops after
-six passes on 8 threads: the seventh, the router's first stubborn-tiles
-pass, grew past 37 GB without fixing any of the violations left, which lie
-against held wires that it cannot move. A net that the router names in a
-violation at the end, or whose pin it cannot reach (DRT-1231), therefore
-loses its wire, and the route runs again with every other net held, up to
-four attempts in all. Each attempt runs in a session of its own, because a
-second route in one session rejected the guides of the nets given back to
-it. The access points of the first route are removed before each route,
-because the router crashed while it wrote its own over them.
+``flow/scripts/route_changed.tcl`` then removes every signal wire and
+routes every net again from its guides (the first route's for the nets that
+the repair left alone, the incremental global route's for the rest), to the
+end of the router's passes, as release 1.0 did. This is the flow's setting
+(``OBS_ROUTE_CHANGED_ONLY = 0``) because the route of the changed nets
+alone, described next, still leaves faults that the router does not see.
+``flow/scripts/route_check.tcl`` then checks for antennas, counts the nets
+whose wires differ from the first route, places the fill and writes the
+repaired database.
+
+With ``OBS_ROUTE_CHANGED_ONLY = 1`` the script routes the unwired nets
+alone, in a session without the parasitics (with them, the detailed router
+ran the machine out of memory). Every net that still has a wire is held:
+its wire is copied into special wires, its own wire and its guides are set
+aside, and the net is marked special, so the detailed router takes it as
+fixed metal, routes around it and never moves it. The copy holds the
+segments, the vias and the router's patch rectangles, which are read from
+the wire's own entries because the wire path iterator skips them. After
+the route the held nets get their wires and guides back unchanged. Each
+route stops after six passes on 8 threads: the seventh, the router's first
+stubborn-tiles pass, grew past 37 GB without fixing any of the violations
+left, which lie against held wires that it cannot move. The access points
+of the first route are removed before each route, because the router
+crashed while it wrote its own over them. Each route runs in a session of
+its own, because a second route in one session rejected the guides of the
+nets given back to it.
 
 The router does not report every fault between a wire that it routes and a
 held one. On the final database of run ``route_p8``'s first trial, where
 the router had reported none, sign-off's routing check found 166. With the
 patches held, the 15 end-of-line and spacing faults went away and 151
-corner-spacing faults on M2 and M3 stayed. So after each route, with every
-wire back in place, the router's own check runs over the die (about
-10 minutes on 7 threads). It found all 151. A fault between two nets, one
-of them routed in that attempt, sends both nets to the next attempt, where
-the router sees both wires as its own. Faults within one net are left out:
-the check found 1,234 of them on that database, and sign-off judges those
-against a stock block. The stage's report (``5_4_repair.txt``) gives the
-figures before the repair, each SRAM's clock lead, worst input hold and
-worst read setup, and for each route the nets routed and held, its time,
-the router's violations and the check's faults at its end, with a count of
-the nets whose wires differ from the first route.
+corner-spacing faults on M2 and M3 stayed. So after each route
+``flow/scripts/route_check.tcl`` runs the router's own check over the die,
+in a session of its own with every wire in place (about 8 minutes and
+42 GB, so nothing large can run beside it). It found all 151. In the
+route's own session the same check found one, since there it sees the held
+nets as the router does. A fault between two nets, one of them routed in
+that attempt, sends both nets to the next attempt, up to four attempts.
+Faults within one net are left out, since the check found 1,234 of them on
+that database and sign-off judges those against a stock block. In run
+``route_p8`` this left 183 faults after the first attempt, 83 after the
+second and 64 after the third, nearly all of them corner spacing between a
+new wire and a held one, so the route of the changed nets does not yet
+converge. Holding the nets near the routed ones as regular wires without
+guides, so that the router would see their corners, made the router's
+first pass several times slower (20% of it in 10 minutes), and that trial
+was stopped.
+
+The stage's report (``5_4_repair.txt``) gives the figures before the
+repair, each SRAM's clock lead, worst input hold and worst read setup, and
+for each route the nets routed and held, its time, the router's violations
+and the check's faults at its end, with a count of the nets whose wires
+differ from the first route.
 
 A detailed route over the kept wires without holding them went to over 1.3
 million violations in its first pass three times (runs ``route_p2`` and
 ``route_p6`` and the ECO trial recorded with ``route_p5``). The router
 routes every net that has guides from those guides again, over its own
 kept wires, and in each of those attempts the kept wires were the ones
-that the extraction in the same session had rewritten. Until the nets were
-held, the repair therefore routed every net again and kept a 25% slew
-margin for the moves of large nets on the new route.
+that the extraction in the same session had rewritten. Release 1.0's
+repair routed every net again and kept a 25% slew margin for the moves of
+large nets on the new route. With the large nets split, the repair keeps
+the 10% of the other stages.
 
 The new route moves a few endpoints by some ps either way: in run
 ``route_p5`` a 67-load operand net of lane 2 lost 25 ps of setup against
@@ -690,8 +710,7 @@ with the variant as the flow's platform:
    so none is expected, and the step stops if one has no such twin.
 #. The routed repair of the frozen flow runs on the variant: extraction
    with the variant's rules, repair of slew, capacitance, setup and hold,
-   a route of the nets that the repair changed with every other wire held,
-   and fill.
+   a new route of every signal net from its guides, and fill.
 #. The closing ECO of the frozen flow runs on the variant's extraction:
    threshold-voltage swaps for what the new route left, no wire changed.
 #. If the closing ECO still counts a pin over its slew limit, the routed

@@ -106,12 +106,18 @@ export SETUP_SLACK_MARGIN = 25
 
 # Routed repair
 # Slew, capacitance, setup and hold are repaired on the extracted wires of the finished route.
-# Only the nets that the repair changes are routed again, and every other wire stays as it was
-# judged, so slew keeps the 10% margin of the other stages. New and changed nets carry no wire
-# estimate in that step, so setup keeps 12 ps and hold 10 ps.
+# New and changed nets carry no wire estimate in that step, so setup keeps 12 ps and hold 10 ps.
+# Slew keeps the 10% margin of the other stages, since after the split of large nets no pin of the
+# first route came over 264.5 ps (run route_p6).
 export OBS_REPAIR_SLEW_MARGIN = 10
 export OBS_REPAIR_SETUP_MARGIN = 12
 export OBS_REPAIR_HOLD_MARGIN = 10
+
+# Every signal net is routed again after the repair, from its guides. The route of the changed nets
+# alone, with every other net held (OBS_ROUTE_CHANGED_ONLY = 1), left corner-spacing faults
+# against held wires that the router does not report: 183, then 83 and 64 after two more attempts
+# of the nets in them (run route_p8).
+export OBS_ROUTE_CHANGED_ONLY = 0
 
 # The route of the changed nets runs on 8 threads whatever NUM_CORES is, and stops after six
 # passes. Its first stubborn-tiles pass (the seventh) grew past 37 GB on 8 threads and past the

@@ -37,10 +37,17 @@ route_p6 (repair)   repair      n/a            n/a                  n/a         
 route_p7 (repair)   extraction  +13.2          0                    +5.2        0         0       n/a
 route_p7            signoff     +13.2          0                    +5.2        0         0 (1)   15,366
 route_p7 (ECO)      extraction  +6.9           0                    +10.1       0         0       n/a
+route_p8 (trial 1)  signoff     +13.2          0                    +5.2        0         0 (2)   n/a
+route_p8 (trial 2)  signoff     +15.1          0                    +5.5        0         0 (2)   n/a
+route_p8 (trial 3)  repair      n/a            n/a                  n/a         n/a       64 (3)  n/a
 ==================  ==========  =============  ===================  ==========  ========  ======  ==========
 
 (1) The detailed router's own count. Sign-off's routing and drc checks failed on the same
 database (``runs/route_p7.rst``).
+(2) The detailed router's own count. Sign-off's routing check found 166 and 151 faults on
+these databases, and its drc check 41 and 40 (``runs/route_p8.rst``).
+(3) Faults between two nets that the router's check found after the third attempt of the
+route of the changed nets, which was stopped there.
 
 Records
 -------
@@ -92,3 +99,7 @@ Records
   (failed on the wires in routing, drc and lvs) and the ECO (``route_p7
   (repair)`` is the closing ECO's extraction of the repaired database,
   ``route_p7 (ECO)`` the ECO's closing extraction)
+* ``route_p8.rst``: three trials on ``route_p6``'s first route of the
+  repair with the extraction in its own session, the held nets' patches, a
+  check after each route of the changed nets and the closing ECO's 15 ps
+  margin, after which the flow routes every net again

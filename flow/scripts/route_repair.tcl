@@ -82,8 +82,7 @@ foreach net [$block getNets] {
 }
 
 # Repair slew, capacitance and timing on the extracted wires
-# New and changed nets have no wire estimate here, so the margins cover their wires. Every other
-# net keeps the wires that are judged here.
+# New and changed nets have no wire estimate here, so the margins cover their wires.
 repair_design -verbose -slew_margin $::env(OBS_REPAIR_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -verbose -setup_margin $::env(OBS_REPAIR_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -verbose -hold_margin $::env(OBS_REPAIR_HOLD_MARGIN) -setup_margin 0

@@ -1,4 +1,4 @@
-# Wire signatures and shapes
+# Wire signatures, shapes and route reports
 
 # A wire's signature is its entry and segment counts and four of its entries spread along it
 proc wire_signature {net} {
@@ -95,4 +95,24 @@ proc wire_shapes {wire} {
   }
   odb::delete_dbWirePathItr $iterator
   return [concat $shapes [wire_patches $wire]]
+}
+
+# The faults of a detailed-route report, each as the list of nets that it names
+proc violation_net_lists {report_file} {
+  set faults {}
+  if {![file exists $report_file]} {
+    return $faults
+  }
+  set report [open $report_file]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "*srcs:*" $line]} {
+      set names {}
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        lappend names $name
+      }
+      lappend faults $names
+    }
+  }
+  close $report
+  return $faults
 }
