@@ -1,5 +1,5 @@
 Eighth routed pass: the held nets' patches, a check after each route, and the closing ECO's margin
-=================================================================================================
+==================================================================================================
 
 This pass ran three trials on the first route of ``route_p6`` (the build
 folder of ``route_p7``), to find out whether the extraction split of
@@ -179,8 +179,7 @@ hold at SS, TT, FF             +22.9, +16.0,   +22.9, +16.0,   +16.2, +9.3,
 worst pin slew (SS)            285.7 ps        285.7 ps        285 ps
 port skew, ``clk`` at SS       44.2 ps         44.2 ps         33.8 ps
 routing faults                 166             151             0
-drc faults beyond a stock      41              40              0
-block
+drc faults                     41              40              0
 lvs                            pass            pass            pass
 =============================  ==============  ==============  ==============
 
