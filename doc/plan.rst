@@ -551,8 +551,7 @@ corner-spacing faults on M2 and M3 stayed. So after each route
 ``flow/scripts/route_check.tcl`` runs the router's own check over the die,
 in a session of its own with every wire in place (about 8 minutes and
 42 GB, so nothing large can run beside it). It found all 151. In the
-route's own session the same check found one, since there it sees the held
-nets as the router does. A fault between two nets, one of them routed in
+route's own session the same check found only one. A fault between two nets, one of them routed in
 that attempt, sends both nets to the next attempt, up to four attempts.
 Faults within one net are left out, since the check found 1,234 of them on
 that database and sign-off judges those against a stock block. In run

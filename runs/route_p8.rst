@@ -31,9 +31,10 @@ and clocks, and failed routing and drc on far fewer faults than before::
 The V1 enclosure markers (28,551 in ``route_p7``) and the lvs misses are
 gone, so the extraction was their cause. Of the 166 routing faults, 136
 lie between a net that the repair routed again and a held one, 4 between
-two routed nets, and the rest name a bus net that the script's lookup
-missed. 151 lie within 60 nm of a patch rectangle of one of the two nets,
-which pointed at the held nets' patches, which the router did not see.
+two routed nets, and the other 26 name a bus net that the counting
+script could not look up. 151 lie within 60 nm of a patch rectangle of one
+of the two nets, so the held nets' patches, which the router did not see,
+were the first suspect.
 
 Trial 2: the patches held
 -------------------------
@@ -85,11 +86,11 @@ Trial 3: a check after each route
 
 A first version ran the check in the route's session after the held nets
 got their wires back. There it found 73 markers after the first attempt,
-52 of them the router's own shorts, and only one corner-spacing fault: in
-that session the check sees the held nets as the router did. It also
-looked nets up by names with the report's escapes taken out, and the
-database's names keep them, so 11 of the named nets were missed. That
-trial was stopped in its second attempt.
+52 of them the router's own shorts, and only one corner-spacing fault,
+likely because in that session the check reuses the router's view of the
+design. It also looked nets up by names with the report's escapes taken
+out, and the database's names keep them, so 11 of the named nets were
+missed. That trial was stopped in its second attempt.
 
 The check now runs in a session of its own after each route
 (``flow/scripts/route_check.tcl``), on the database that the route wrote
@@ -176,7 +177,7 @@ sign-off, frozen               trial 1         trial 2         1.0
 setup at SS                    +13.2 ps        +15.1 ps        +14.0 ps
 hold at SS, TT, FF             +22.9, +16.0,   +22.9, +16.0,   +16.2, +9.3,
                                +5.2 ps         +5.5 ps         +2.9 ps
-worst pin slew (SS)            285.7 ps        285.7 ps        285 ps
+worst pin slew                 285.7 ps (SS)   285.7 ps (SS)   285 ps (FF)
 port skew, ``clk`` at SS       44.2 ps         44.2 ps         33.8 ps
 routing faults                 166             151             0
 drc faults                     41              40              0

@@ -33,7 +33,7 @@ close $nets_file
 # The router does not report every fault between a wire that it routes and a held one: on the
 # final database of run route_p8, where it had reported none, sign-off's routing check found 151
 # corner-spacing faults. Run in a session of its own, the router's check finds each of them (in the
-# route's session it sees the held nets as the router did). A fault between two nets, one of them
+# route's own session it found only one). A fault between two nets, one of them
 # routed in this attempt, sends both to the next attempt, so that the router sees both wires as its
 # own. Faults within one net are left out: the check found 1,234 of them on that database, and
 # sign-off judges those against a stock block.
