@@ -1,4 +1,4 @@
-# Route of the changed nets
+# Detailed route after a routed repair
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(OBS_ROUTE_INPUT).odb $::env(OBS_ROUTE_INPUT).sdc

@@ -1,4 +1,4 @@
-# Check of a route of the changed nets
+# Check and save of a route after a routed repair
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set attempt $::env(OBS_ROUTE_ATTEMPT)
