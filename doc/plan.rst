@@ -435,7 +435,15 @@ The tree is built after placement in these steps:
    them. The leaves are sorted from west to east and cut into the 15 core
    chains at 1.0's lengths, so a chain boundary splits at most one leaf. Each
    chain then walks its groups down the west half of its strip and back up
-   the east half, so both ends stay north with the scan ports. The 16 chains
+   the east half, so both ends stay north with the scan ports. The first
+   and last flops of a chain are port registers, which sign-off holds
+   within 45.45 ps of the mean clock arrival of the port registers. Walked
+   by place alone, the chain ends of run ``route_p8`` lay from 37 ps early
+   to 44 ps late at SS, and the ECO's extra wire capacitance widened that
+   spread by a tenth. So each end of a core chain takes the leaf of its half
+   whose estimated arrival lies nearest the mean of the chains' registers,
+   with 0.2 ps counted against each um south of the half's northmost leaf,
+   which costs at most two more hops between leaves per chain. The 16 chains
    keep their ports, their lengths (863 or 864 flops, 456 on ``ring_clk``)
    and the rule that none ends on a synchronizer's first stage. Buffers that
    the placement repair had put on a scan hop and that feed nothing after

@@ -294,6 +294,83 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend strips [order_strip $ring_entries]
 
+# Put leaves near the mean clock arrival at the ends of the core chains
+# The first and last flops of a chain are port registers of scan_in and scan_out, which sign-off
+# holds within 5% of the period (45.45 ps) of the mean arrival of the port registers' clock. Walked
+# by place alone, the chain ends fell on leaves from 37 ps early to 44 ps late at SS (run
+# route_p8), and the ECO's extra wire capacitance widened that spread by a tenth. So each end
+# takes the leaf of its half of the chain that scores best on its distance from the mean arrival
+# of every register on the chains, plus 0.2 ps for each um that it lies south of that half's
+# northmost leaf, since the scan ports are on the north edge.
+set was_propagated [get_property [get_clocks clk] is_propagated]
+set_propagated_clock [get_clocks clk]
+estimate_parasitics -placement
+proc clock_arrival {inst} {
+  return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+}
+proc leaf_runs {entries} {
+  set runs {}
+  foreach entry $entries {
+    if {[llength $runs] > 0 && [lindex $runs end 0 3] eq [lindex $entry 3]} {
+      lset runs end [concat [lindex $runs end] [list $entry]]
+    } else {
+      lappend runs [list $entry]
+    }
+  }
+  return $runs
+}
+set arrival_sum 0.0
+set arrival_count 0
+set leaf_arrival [dict create]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  foreach run [leaf_runs [lindex $strips $chain]] {
+    set arrival [clock_arrival [lindex $run 0 0]]
+    dict set leaf_arrival [lindex $run 0 3] $arrival
+    set arrival_sum [expr {$arrival_sum + $arrival * [llength $run]}]
+    incr arrival_count [llength $run]
+  }
+}
+set mean_arrival [expr {$arrival_sum / $arrival_count}]
+proc best_end_run {runs} {
+  global leaf_arrival mean_arrival
+  set north [tcl::mathfunc::max {*}[lmap run $runs {lindex [centre $run] 1}]]
+  set best -1
+  set best_score 0
+  for {set index 0} {$index < [llength $runs]} {incr index} {
+    set run [lindex $runs $index]
+    set deviation [expr {abs([dict get $leaf_arrival [lindex $run 0 3]] - $mean_arrival)}]
+    set south [expr {($north - [lindex [centre $run] 1]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set score [expr {$deviation + 0.2 * $south}]
+    if {$best < 0 || $score < $best_score} {
+      set best $index
+      set best_score $score
+    }
+  }
+  return $best
+}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set runs [leaf_runs [lindex $strips $chain]]
+  set half [expr {[llength $runs] / 2}]
+  set head_runs [lrange $runs 0 [expr {$half - 1}]]
+  set tail_runs [lrange $runs $half end]
+  if {[llength $head_runs] > 1} {
+    set best [best_end_run $head_runs]
+    set head_runs [linsert [lreplace $head_runs $best $best] 0 [lindex $head_runs $best]]
+  }
+  if {[llength $tail_runs] > 1} {
+    set best [best_end_run $tail_runs]
+    set tail_runs [concat [lreplace $tail_runs $best $best] [list [lindex $tail_runs $best]]]
+  }
+  lset strips $chain [concat {*}$head_runs {*}$tail_runs]
+  set head [lindex $strips $chain 0 0]
+  set tail [lindex $strips $chain end 0]
+  puts [format "Scan order: chain %d ends %+.1f and %+.1f ps from the mean clock arrival" $chain \
+    [expr {[clock_arrival $head] - $mean_arrival}] [expr {[clock_arrival $tail] - $mean_arrival}]]
+}
+if {!$was_propagated} {
+  unset_propagated_clock [get_clocks clk]
+}
+
 # Keep synchronizer flops off the chain ends
 # A chain that ends on a synchronizer's first stage would carry a metastable value to scan_out.
 set ordered {}
