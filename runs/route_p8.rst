@@ -197,7 +197,34 @@ all pass, 5 of 5.
 A release run started from a clean checkout at the start of this pass was
 killed by the kernel in its first detailed route (32.4 GB, signal 9),
 while the whole-die check of trial 2 ran beside it. The first detailed
-route needs the machine to itself.
+route needs the machine to itself. Started again alone, it was stopped in
+its first detailed route when the chain-end change above made its tree
+stage stale, and it was started once more from the tree stage.
+
+Port skew of the scan chain ends
+--------------------------------
+
+Port skew on the frozen trials was 44.2 ps of the 45.45 ps allowed
+(1.0: 33.8 ps), at ``u_engine.g_lane[0].u_lane/product_i[0][10]``, the
+first flop of chain 4, whose SI is fed by ``scan_in[4]``. The chain ends
+are port registers, and after the reorder on the tree they lie on whole
+leaves, from 37.1 ps early (chain 2's head in ``u_ctrl``) to 44.2 ps late
+at SS against the mean of 326.4 ps (the clock arrivals of sign-off's
+timing run, first and last four flops of each chain)::
+
+    chain 2  first four [-37.1, -36.9, -37.0, -37.5]  last four [-35.8, -34.9, -35.0, -35.4]
+    chain 3  first four [-36.4, -36.4, -35.6, -35.7]  last four [33.9, 33.7, 33.7, 33.6]
+    chain 4  first four [44.2, 44.2, 44.2, 44.1]      last four [-12.1, -12.5, -12.6, -12.6]
+
+On ``route_p7``'s ECO database (same tree and first route), the same head
+came 48.3 ps after the mean of the register clock pins at SS, which is over
+the limit: the variant's extra wire capacitance widened the spread between
+the late lane head and the early ``u_ctrl`` head from 81.3 to 89.6 ps. So
+``flow/scripts/scan_order.tcl`` now puts on each end of a core chain the
+leaf of that half of the chain whose estimated arrival lies nearest the
+mean, less 0.2 ps for each um that it lies south of the half's northmost
+leaf. That changes the tree stage, so the release run was started again
+from it.
 
 What was not run
 ----------------
