@@ -321,24 +321,23 @@ proc leaf_runs {entries} {
 }
 set arrival_sum 0.0
 set arrival_count 0
-set leaf_arrival [dict create]
+set ::leaf_arrival [dict create]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   foreach run [leaf_runs [lindex $strips $chain]] {
     set arrival [clock_arrival [lindex $run 0 0]]
-    dict set leaf_arrival [lindex $run 0 3] $arrival
+    dict set ::leaf_arrival [lindex $run 0 3] $arrival
     set arrival_sum [expr {$arrival_sum + $arrival * [llength $run]}]
     incr arrival_count [llength $run]
   }
 }
-set mean_arrival [expr {$arrival_sum / $arrival_count}]
+set ::mean_arrival [expr {$arrival_sum / $arrival_count}]
 proc best_end_run {runs} {
-  global leaf_arrival mean_arrival
   set north [tcl::mathfunc::max {*}[lmap run $runs {lindex [centre $run] 1}]]
   set best -1
   set best_score 0
   for {set index 0} {$index < [llength $runs]} {incr index} {
     set run [lindex $runs $index]
-    set deviation [expr {abs([dict get $leaf_arrival [lindex $run 0 3]] - $mean_arrival)}]
+    set deviation [expr {abs([dict get $::leaf_arrival [lindex $run 0 3]] - $::mean_arrival)}]
     set south [expr {($north - [lindex [centre $run] 1]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
     set score [expr {$deviation + 0.2 * $south}]
     if {$best < 0 || $score < $best_score} {
@@ -365,7 +364,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set head [lindex $strips $chain 0 0]
   set tail [lindex $strips $chain end 0]
   puts [format "Scan order: chain %d ends %+.1f and %+.1f ps from the mean clock arrival" $chain \
-    [expr {[clock_arrival $head] - $mean_arrival}] [expr {[clock_arrival $tail] - $mean_arrival}]]
+    [expr {[clock_arrival $head] - $::mean_arrival}] [expr {[clock_arrival $tail] - $::mean_arrival}]]
 }
 if {!$was_propagated} {
   unset_propagated_clock [get_clocks clk]
