@@ -216,15 +216,31 @@ timing run, first and last four flops of each chain)::
     chain 3  first four [-36.4, -36.4, -35.6, -35.7]  last four [33.9, 33.7, 33.7, 33.6]
     chain 4  first four [44.2, 44.2, 44.2, 44.1]      last four [-12.1, -12.5, -12.6, -12.6]
 
-On ``route_p7``'s ECO database (same tree and first route), the same head
-came 48.3 ps after the mean of the register clock pins at SS, which is over
-the limit: the variant's extra wire capacitance widened the spread between
-the late lane head and the early ``u_ctrl`` head from 81.3 to 89.6 ps. So
+On ``route_p7``'s ECO database (same tree and first route), sign-off's
+clocks check (``signoff run signoff/obs_analyzer_eco.toml --only clocks``)
+failed on the same head::
+
+    FAIL  clocks       15 of 16 items passed, 3203 s
+            fail port_skew/func/SS/clk: 0.048272 ns (at most 0.04545),
+            u_engine.g_lane[0].u_lane/product_i[0][10]$_SDFF_PP0_/CLK at 0.3896, mean 0.3414;
+            1 of 456 port registers over
+
+The variant's extra wire capacitance widened the spread between the late
+lane head and the early ``u_ctrl`` head from 81.3 to 89.6 ps. So
 ``flow/scripts/scan_order.tcl`` now puts on each end of a core chain the
 leaf of that half of the chain whose estimated arrival lies nearest the
 mean, less 0.2 ps for each um that it lies south of the half's northmost
 leaf. That changes the tree stage, so the release run was started again
-from it.
+from it. Its tree stage reported the new ends on the placement estimate
+(which runs later than sign-off's extraction, with the derates), all
+within 28.2 ps of the mean, and the hops between leaves stayed at 774::
+
+    Scan order: chain 3 ends -28.2 and +5.4 ps from the mean clock arrival
+    Scan order: chain 4 ends +0.8 and -19.8 ps from the mean clock arrival
+    Scan order: hops between leaves 6179 before and 774 after, between groups 1561 before and 110 after
+
+Whether sign-off's port skew falls with them is known only after the
+route.
 
 What was not run
 ----------------
