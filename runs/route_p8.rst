@@ -239,8 +239,13 @@ within 28.2 ps of the mean, and the hops between leaves stayed at 774::
     Scan order: chain 4 ends +0.8 and -19.8 ps from the mean clock arrival
     Scan order: hops between leaves 6179 before and 774 after, between groups 1561 before and 110 after
 
-Whether sign-off's port skew falls with them is known only after the
-route.
+On that tree stage's database ``tools/hold_buffers.py`` counted 145
+shift-only hold buffers, 12 for shift and functional paths, 1,589
+functional and 683 on SRAM inputs, 2,429 in all (``route_p6``'s tree stage:
+139, 11, 1,590, 683 and 2,423), so the moved ends cost 6 shift-only
+buffers. The floorplan check passed 9 of 9 on it, with the chain lengths
+unchanged. Whether sign-off's port skew falls with the new ends is known
+only after the route.
 
 What was not run
 ----------------
