@@ -199,7 +199,9 @@ killed by the kernel in its first detailed route (32.4 GB, signal 9),
 while the whole-die check of trial 2 ran beside it. The first detailed
 route needs the machine to itself. Started again alone, it was stopped in
 its first detailed route when the chain-end change above made its tree
-stage stale, and it was started once more from the tree stage.
+stage stale, and it was started once more from the tree stage. That tree
+stage completed (its figures are above), and the route after it was
+stopped in its global route, to be run again in full.
 
 Port skew of the scan chain ends
 --------------------------------
