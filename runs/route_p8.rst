@@ -246,7 +246,10 @@ shift-only hold buffers, 12 for shift and functional paths, 1,589
 functional and 683 on SRAM inputs, 2,429 in all (``route_p6``'s tree stage:
 139, 11, 1,590, 683 and 2,423), so the moved ends cost 6 shift-only
 buffers. The floorplan check passed 9 of 9 on it, with the chain lengths
-unchanged. Whether sign-off's port skew falls with the new ends is known
+unchanged, and the scan shift simulation (``SCAN_FULL=1
+tests/scan/run.sh``) on that database's netlist, written without tap,
+decap and fill cells, passed all 16 chains in the new order (``16 passed,
+0 failed``). Whether sign-off's port skew falls with the new ends is known
 only after the route.
 
 What was not run
