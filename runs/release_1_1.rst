@@ -109,7 +109,17 @@ the limit): 294.5 ps at SS on ``large_net_buffer_660/A``. Its net
 kit, and carries seven ``BUFx10`` cluster buffers that the large-net split
 put on it, plus eight other buffers. The routed repair judged it on the
 first route's wires, and the new route of every net after the repair moved
-it past 288 ps. The next worst slews are 236.9 ps at TT and 238.3 ps at FF.
+it past 288 ps. A timing run of its own on sign-off's SS extraction,
+with the transition limit set to 288 ps, found five pins over it, all
+loads of that net::
+
+    large_net_buffer_660/A                288.00  294.54   -6.54 (VIOLATED)
+    large_net_buffer_661/A                288.00  294.45   -6.45 (VIOLATED)
+    large_net_buffer_664/A                288.00  293.82   -5.82 (VIOLATED)
+    large_net_buffer_665/A                288.00  292.14   -4.14 (VIOLATED)
+    large_net_buffer_663/A                288.00  289.67   -1.67 (VIOLATED)
+
+The worst slews at TT and FF are 236.9 ps and 238.3 ps.
 
 The hold buffers and port skew show the scan order after the tree: 200
 shift-only hold buffers against 2,099 in 1.0's global route, and the port
