@@ -601,7 +601,11 @@ that raises the design's worst hold slack). The routed repair aims at
 12 ps of setup on the wires before its route, and the new wires of the nets
 that it changes take some of that, so at a 5 ps margin the swaps left setup
 at +13.2 ps on run ``route_p7``'s frozen database and +6.9 ps on its ECO
-database. The 15 ps margin holds both above release 1.0. The kit's L, R and SL flavours
+database. The 15 ps margin holds both above release 1.0. A load whose slew
+is over the repair's target (288 ps, 10% inside the 320 ps limit) gets a
+faster flavour on its driver, where hold keeps its margin: on the frozen
+database of the 1.1 release run, five loads of one net behind an
+``OA21x2`` had come to 294.5 ps at SS on the new route. The kit's L, R and SL flavours
 of a cell have the same size and the same pin and obstruction shapes on
 every routing layer, so the route stays valid.
 ``flow/scripts/route_eco_apply.tcl`` applies the swaps on the database

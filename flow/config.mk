@@ -129,7 +129,8 @@ export OBS_ROUTE_PASSES = 6
 # Closing ECO
 # The new route of the routed repair moves a few endpoints by a few ps. The closing ECO mends them
 # on sign-off's extraction with threshold-voltage swaps alone, which leave every wire as it is:
-# setup to a 15 ps margin, and hold misses under 3 ps by a slower flavour where setup allows.
+# setup to a 15 ps margin, hold misses under 3 ps by a slower flavour where setup allows, and
+# pins over the routed repair's slew target by a faster flavour on their driver.
 # At 5 ps the swaps left the frozen database at +13.2 ps and the ECO database at +6.9 ps, below
 # release 1.0's +14.0 and +9.1 ps. The routed repair aims at 12 ps on the wires before its route,
 # and the new wires of the nets that it changes take a few ps of that.

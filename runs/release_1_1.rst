@@ -9,8 +9,10 @@ ccb5ecc, and their stage keys are unchanged since then. The clone was
 brought forward to commit 94876f5 for the scan chain ends, which changed
 the clock tree stage, and that stage ran at 94876f5. The route and the
 stages after it ran at commit 1735019, whose changes from 94876f5 are
-records only. The frozen database is
-complete. The ECO database is not built yet.
+records only. The frozen database was
+complete at commit 38f8412, and a change to the closing ECO after it
+(below) makes the release run build it again from that stage. The ECO
+database is not built yet.
 
 Frozen database
 ---------------
@@ -120,6 +122,24 @@ loads of that net::
     large_net_buffer_663/A                288.00  289.67   -1.67 (VIOLATED)
 
 The worst slews at TT and FF are 236.9 ps and 238.3 ps.
+
+The closing ECO now gives the driver of each pin over 288 ps a faster
+flavour, where hold keeps its margin (``flow/scripts/route_eco.tcl``). A
+trial of that script on this run's repaired database, outside the clone,
+swapped one cell and left no pin over 288 ps, with setup and hold as
+before::
+
+    route_eco: _121770_ from OA21x2_ASAP7_75t_R to OA21x2_ASAP7_75t_L for slew
+    pins over 288.0 ps of slew 5 before and 0 after
+    threshold-voltage swaps 1, of them for hold 0 and for slew 1; no cell moved
+
+The first run of that trial stopped in the closing ECO's hold step, before
+the new code, with an error that names a keyword that the script does not
+contain (``[ERROR STA-0563] find_timing_paths -slack_marner is not a known
+keyword or flag``). The same script ran through in the next run, and the
+script without the change did too, so the cause is not known. The change
+alters the closing ECO stage, so the frozen database is built again from
+that stage in the release run, and its figures are recorded again.
 
 The hold buffers and port skew show the scan order after the tree: 200
 shift-only hold buffers against 2,099 in 1.0's global route, and the port

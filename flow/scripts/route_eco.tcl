@@ -7,7 +7,8 @@
 # it is and only the GDS changes. A setup miss gets faster flavours on its path (repair_timing with
 # threshold-voltage swaps alone); a hold miss gets a slower flavour on the cells that launch it,
 # where their setup slack allows, and then on a clock buffer that launches it (from the leaf up),
-# where that raises the design's worst hold slack.
+# where that raises the design's worst hold slack. A pin over the repair's slew target gets a
+# faster flavour on the cell that drives it.
 #
 # This session finds the swaps and writes them to a list. The resizer's swaps call the global
 # router, which crashed on the first swap (in GlobalRouter::addDirtyNet) until it was started in
@@ -185,6 +186,63 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
+# Slew: a faster flavour on the driver of each pin over the repair's slew target
+# The routed repair judges slew on the wires of the route before its own, and the new route can carry
+# a net past the target: on release 1.1's frozen database five loads of one net behind an OA21x2 came
+# to 294.5 ps at SS, against 288 ps. The driver goes one step faster (R to L, L to SL) where hold at
+# both corners keeps its margin, or what it had where that was less. The target is the kit's 320 ps
+# limit less the repair's slew margin.
+set faster {R L L SL}
+set slew_target [expr {320.0 * (100 - $::env(OBS_REPAIR_SLEW_MARGIN)) / 100.0}]
+set input_pins [get_pins -of_objects [get_cells *] -filter "direction==input"]
+proc pins_over {pins target} {
+  set over {}
+  foreach pin $pins {
+    if {[get_property $pin slew_max] > $target} {
+      lappend over $pin
+    }
+  }
+  return $over
+}
+
+set slew_swaps 0
+set over [pins_over $input_pins $slew_target]
+set over_before [llength $over]
+for {set round 1} {$round <= 2 && [llength $over] > 0} {incr round} {
+  set drivers [dict create]
+  foreach pin $over {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  foreach name [dict keys $drivers] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set parts [flavour_of $master]
+    if {$parts eq {} || [lindex $parts 1] eq "SL" || [string match "clkbuf*" $name] || [string match "ICG*" $master]} {
+      continue
+    }
+    set target "[lindex $parts 0][dict get $faster [lindex $parts 1]]"
+    set lib_cells [get_lib_cells -quiet */$target]
+    if {[llength $lib_cells] == 0} {
+      continue
+    }
+    set setup_before [sta::worst_slack -corner slow -max]
+    set hold_before [expr {min([sta::worst_slack -corner fast -min], [sta::worst_slack -corner slow -min])}]
+    replace_cell $cell [lindex $lib_cells 0]
+    set hold_after [expr {min([sta::worst_slack -corner fast -min], [sta::worst_slack -corner slow -min])}]
+    if {$hold_after < min($::env(OBS_CLOSE_HOLD_MARGIN), $hold_before) - 0.01 ||
+        [sta::worst_slack -corner slow -max] < min($::env(OBS_CLOSE_SETUP_MARGIN), $setup_before) - 0.01} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    puts "route_eco: $name from $master to $target for slew"
+    incr slew_swaps
+  }
+  set over [pins_over $input_pins $slew_target]
+}
+puts "route_eco: pins over $slew_target ps of slew, $over_before before and [llength $over] after"
+
 # Check that no cell moved and that each change is a threshold-voltage swap
 set vt_swaps 0
 foreach inst [$block getInsts] {
@@ -209,7 +267,8 @@ if {[llength [$block getInsts]] != [dict size $before]} {
 }
 report_eco $summary_file after
 set report [open $summary_file a]
-puts $report "threshold-voltage swaps $vt_swaps, of them for hold $hold_swaps; no cell moved"
+puts $report "pins over $slew_target ps of slew $over_before before and [llength $over] after"
+puts $report "threshold-voltage swaps $vt_swaps, of them for hold $hold_swaps and for slew $slew_swaps; no cell moved"
 close $report
 
 # Write the swaps
