@@ -10,7 +10,7 @@ brought forward to commit 94876f5 for the scan chain ends, which changed
 the clock tree stage, and that stage ran at 94876f5. The route and the
 stages after it ran at commit 1735019, whose changes from 94876f5 are
 records only. The frozen database was
-complete at commit 38f8412, and a change to the closing ECO after it
+complete, with the figures below, and a later change to the closing ECO
 (below) makes the release run build it again from that stage. The ECO
 database is not built yet.
 
