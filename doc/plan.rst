@@ -605,7 +605,9 @@ database. The 15 ps margin holds both above release 1.0. A load whose slew
 is over the repair's target (288 ps, 10% inside the 320 ps limit) gets a
 faster flavour on its driver, where hold keeps its margin: on the frozen
 database of the 1.1 release run, five loads of one net behind an
-``OA21x2`` had come to 294.5 ps at SS on the new route. The kit's L, R and SL flavours
+``OA21x2`` had come to 294.5 ps at SS on the new route, and one swap of
+that driver from R to L took them under 288 ps, which left the design's
+worst pin at 287.4 ps on another net. The kit's L, R and SL flavours
 of a cell have the same size and the same pin and obstruction shapes on
 every routing layer, so the route stays valid.
 ``flow/scripts/route_eco_apply.tcl`` applies the swaps on the database

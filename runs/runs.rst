@@ -8,41 +8,43 @@ own figures on extracted parasitics, with hold the worst over the corners.
 Overflow is the global router's, DRC the detailed router's violation count,
 and area the standard-cell area without SRAMs.
 
-====================  ==========  =============  ===================  ==========  ========  ======  ==========
-run                   stage       WNS (ps)       TNS (ps)             hold (ps)   overflow  DRC     area (um2)
-====================  ==========  =============  ===================  ==========  ========  ======  ==========
-trial_place_l3        placement   -284.6         -57,973              -12.2       0         n/a     15,226
-place_r2              placement   -165.3         -11,634              -11.9       0         n/a     14,384
-place_r3              placement   -88.9          -3,775               -12.0       0         n/a     14,571
-place_r4              placement   -27.7          -30.7                -11.8       0         n/a     14,649
-place_r5              placement   -23.2          -66.0                -11.7       0         n/a     14,654
-route_p1              signoff     -13.3          -66.3                +2.9        0         0       15,288
-route_p2              signoff     -13.3          -66.3                +2.5        0         0       15,288
-route_p3 (placed)     placement   -13.5          -25.0                -11.9       0         n/a     14,634
-route_p3              signoff     -17.4          -61.4                -14.0       0         0       15,338
-route_p4a             placement   -247.7         -70,149              -11.9       0         n/a     14,717
-route_p4 (routed)     extraction  +14.7          0                    -2.4        0         37,018  n/a
-route_p4              signoff     +14.9          0                    +2.2        0         0       15,352
-route_p5 (placed)     placement   -21.5          -35.5                -11.8       0         n/a     14,634
-route_p5 (routed)     extraction  +17.9          0                    -5.2        0         0       n/a
-route_p5 (repair)     extraction  -6.8           -29.4                -16.0       0         0       n/a
-route_p5              signoff     +14.0          0                    +2.9        0         0       15,379
-eco_r1 (round 1)      signoff     +8.9           0                    +4.0        0         0       15,396
-eco_r1                signoff     +9.1           0                    +7.3        0         0       15,405
-release_1_0           signoff     +14.0          0                    +2.9        0         0       15,379
-release_1_0 (ECO)     signoff     +9.1           0                    +7.3        0         0       15,405
-route_p6 (placed)     placement   -22.3          -117.6               -11.9       0         n/a     14,768
-route_p6 (routed)     extraction  +13.2          0                    -5.2        0         0       n/a
-route_p6 (repair)     repair      n/a            n/a                  n/a         n/a       2.2 M   n/a
-route_p7 (repair)     extraction  +13.2          0                    +5.2        0         0       n/a
-route_p7              signoff     +13.2          0                    +5.2        0         0 (1)   15,366
-route_p7 (ECO)        extraction  +6.9           0                    +10.1       0         0       n/a
-route_p8 (trial 1)    signoff     +13.2          0                    +5.2        0         0 (2)   n/a
-route_p8 (trial 2)    signoff     +15.1          0                    +5.5        0         0 (2)   n/a
-route_p8 (trial 3)    repair      n/a            n/a                  n/a         n/a       64 (3)  n/a
-release_1_1 (routed)  extraction  +12.9          0                    -4.5        0         0       n/a
-release_1_1           signoff     +15.1          0                    +6.4        0         0       15,372
-====================  ==========  =============  ===================  ==========  ========  ======  ==========
+==========================  ==========  =============  ===================  ==========  ========  ======  ==========
+run                         stage       WNS (ps)       TNS (ps)             hold (ps)   overflow  DRC     area (um2)
+==========================  ==========  =============  ===================  ==========  ========  ======  ==========
+trial_place_l3              placement   -284.6         -57,973              -12.2       0         n/a     15,226
+place_r2                    placement   -165.3         -11,634              -11.9       0         n/a     14,384
+place_r3                    placement   -88.9          -3,775               -12.0       0         n/a     14,571
+place_r4                    placement   -27.7          -30.7                -11.8       0         n/a     14,649
+place_r5                    placement   -23.2          -66.0                -11.7       0         n/a     14,654
+route_p1                    signoff     -13.3          -66.3                +2.9        0         0       15,288
+route_p2                    signoff     -13.3          -66.3                +2.5        0         0       15,288
+route_p3 (placed)           placement   -13.5          -25.0                -11.9       0         n/a     14,634
+route_p3                    signoff     -17.4          -61.4                -14.0       0         0       15,338
+route_p4a                   placement   -247.7         -70,149              -11.9       0         n/a     14,717
+route_p4 (routed)           extraction  +14.7          0                    -2.4        0         37,018  n/a
+route_p4                    signoff     +14.9          0                    +2.2        0         0       15,352
+route_p5 (placed)           placement   -21.5          -35.5                -11.8       0         n/a     14,634
+route_p5 (routed)           extraction  +17.9          0                    -5.2        0         0       n/a
+route_p5 (repair)           extraction  -6.8           -29.4                -16.0       0         0       n/a
+route_p5                    signoff     +14.0          0                    +2.9        0         0       15,379
+eco_r1 (round 1)            signoff     +8.9           0                    +4.0        0         0       15,396
+eco_r1                      signoff     +9.1           0                    +7.3        0         0       15,405
+release_1_0                 signoff     +14.0          0                    +2.9        0         0       15,379
+release_1_0 (ECO)           signoff     +9.1           0                    +7.3        0         0       15,405
+route_p6 (placed)           placement   -22.3          -117.6               -11.9       0         n/a     14,768
+route_p6 (routed)           extraction  +13.2          0                    -5.2        0         0       n/a
+route_p6 (repair)           repair      n/a            n/a                  n/a         n/a       2.2 M   n/a
+route_p7 (repair)           extraction  +13.2          0                    +5.2        0         0       n/a
+route_p7                    signoff     +13.2          0                    +5.2        0         0 (1)   15,366
+route_p7 (ECO)              extraction  +6.9           0                    +10.1       0         0       n/a
+route_p8 (trial 1)          signoff     +13.2          0                    +5.2        0         0 (2)   n/a
+route_p8 (trial 2)          signoff     +15.1          0                    +5.5        0         0 (2)   n/a
+route_p8 (trial 3)          repair      n/a            n/a                  n/a         n/a       64 (3)  n/a
+release_1_1 (routed)        extraction  +12.9          0                    -4.5        0         0       n/a
+release_1_1                 signoff     +15.1          0                    +6.4        0         0       15,372
+release_1_1 (ECO routed)    extraction  -27.7          -258.2               +3.6        0         0       n/a
+release_1_1 (ECO)           signoff     +15.5          0                    +9.5        0         0       15,375
+==========================  ==========  =============  ===================  ==========  ========  ======  ==========
 
 (1) The detailed router's own count. Sign-off's routing and drc checks failed on the same
 database (``runs/route_p7.rst``).
@@ -105,7 +107,8 @@ Records
   repair with the extraction in its own session, the held nets' patches, a
   check after each route of the changed nets and the closing ECO's 15 ps
   margin, after which the flow routes every net again
-* ``release_1_1.rst``: the release run of 1.1, so far through the frozen
-  database and its sign-off run, which also wrote the frozen database's
-  figures into ``runs/signoff.csv`` (``release_1_1 (routed)`` is the routed
-  repair's extraction of the first route)
+* ``release_1_1.rst``: the release run of 1.1, with the sign-off runs that
+  wrote both databases' figures into ``runs/signoff.csv`` and the table of
+  1.0 against 1.1 (``release_1_1 (routed)`` is the routed repair's
+  extraction of the first route, ``release_1_1 (ECO routed)`` the ECO
+  repair's extraction of the frozen route with the variant kit)
