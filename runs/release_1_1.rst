@@ -130,10 +130,10 @@ contain (``[ERROR STA-0563] find_timing_paths -slack_marner is not a known
 keyword or flag``). The same script ran through in the next run, and the
 script without the change did too, so the cause is not known. The change
 alters the closing ECO stage, so the release run built the frozen database
-again from that stage (above). One swap of threshold voltage moves none of
-the recorded figures by a visible amount, so the frozen record was not
-written again, and the release's sign-off compares the rebuilt database
-with it.
+again from that stage (above). A swap of one cell's threshold voltage moves
+none of the recorded figures by 2%, so the frozen record was not written
+again, and the release's sign-off compared the rebuilt database with it
+(18 of 18 figures within 2%, below).
 
 The hold buffers and port skew show the scan order after the tree: 200
 shift-only hold buffers against 2,099 in 1.0's global route, and the port
@@ -199,10 +199,11 @@ Its worst pin slew is 284.0 ps at SS (``_075702_/B``), 243.9 ps at TT and
 ---------------
 
 Each figure is signoff's on its own extraction, from the release's
-sign-off runs below, except where a note says otherwise. They equal those
-of the recording runs above, except the frozen database's worst pin slew,
-which the closing ECO's slew swap took from 294.5 ps to 287.4 ps. The 1.0
-figures are those of ``runs/release_1_0.rst``.
+sign-off runs below, except where a note says otherwise. At the precision
+shown they equal those of the recording runs above, except the frozen
+database's worst pin slew, which the closing ECO's slew swap took from
+294.5 ps to 287.4 ps. The 1.0 figures are those of
+``runs/release_1_0.rst``.
 
 =================================  =============  =============  =============  =============
 figure                             1.0 frozen     1.1 frozen     1.0 ECO        1.1 ECO
