@@ -397,11 +397,10 @@ module obs_analyzer
   logic [31:0] update_cycles;
   logic [15:0] phase0_band0;
   logic [15:0] phase0_band1;
-  logic        cfg_enable;
   logic [15:0] cfg_freq0;
   logic [15:0] cfg_freq1;
   logic [15:0] cfg_load;
-  logic        change_held;
+  logic        start_enable;
   logic        clear_pulse;
 
   obs_ctrl_core u_ctrl (
@@ -445,11 +444,12 @@ module obs_analyzer
     .update_cycles        (update_cycles),
     .phase0_band0         (phase0_band0),
     .phase0_band1         (phase0_band1),
-    .cfg_enable           (cfg_enable),
+    .cfg_enable           (),
     .cfg_freq0            (cfg_freq0),
     .cfg_freq1            (cfg_freq1),
     .cfg_load             (cfg_load),
-    .change_held          (change_held),
+    .change_held          (),
+    .start_enable         (start_enable),
     .clear_pulse          (clear_pulse)
   );
 
@@ -478,8 +478,7 @@ module obs_analyzer
   obs_sequencer u_sequencer (
     .clk              (clk),
     .rst              (core_rst),
-    .cfg_enable       (cfg_enable),
-    .change_held      (change_held),
+    .start_enable     (start_enable),
     .capture_started  (capture_started),
     .capture_done     (capture_done),
     .demux_done       (demux_done),

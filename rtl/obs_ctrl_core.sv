@@ -56,6 +56,7 @@ module obs_ctrl_core (
   output logic [15:0] cfg_freq1,
   output logic [15:0] cfg_load,
   output logic        change_held,
+  output logic        start_enable,
   output logic        clear_pulse
 );
 
@@ -103,10 +104,12 @@ module obs_ctrl_core (
   assign take_clear = transfer_arrived & transfer_clear;
 
   // hold requests until no update runs
-  // The sequencer starts no capture while change_held is 1, so a held
-  // request always lands between two updates.
+  // A held request is applied in the first idle cycle, and a capture may
+  // start in that same cycle. It then runs with the enable that the request
+  // brings, so the update that starts is the first to use the new set.
   assign change_held = held_commit | held_clear;
   assign apply = update_idle & change_held;
+  assign start_enable = held_commit ? held_enable : cfg_enable;
 
   always_ff @(posedge clk) begin
     if (rst) begin

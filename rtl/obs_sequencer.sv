@@ -6,8 +6,7 @@ module obs_sequencer
   input  logic        clk,
   input  logic        rst,
 
-  input  logic        cfg_enable,
-  input  logic        change_held,
+  input  logic        start_enable,
 
   input  logic        capture_started,
   input  logic        capture_done,
@@ -144,9 +143,7 @@ module obs_sequencer
     end
   end
 
-  // Hold the capture off while a commit or clear waits to be applied, so
-  // that the next update always starts with the new set.
-  assign arm = (state == WAIT) & cfg_enable & ~change_held;
+  assign arm = (state == WAIT) & start_enable;
   assign update_idle = (state == WAIT);
 
   // Clock gate enables

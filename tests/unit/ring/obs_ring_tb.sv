@@ -102,6 +102,7 @@ module obs_ring_tb;
   logic [15:0] cfg_freq1;
   logic [15:0] cfg_load;
   logic        change_held;
+  logic        start_enable;
   logic        clear_pulse;
 
   // Reset synchronizers
@@ -204,6 +205,7 @@ module obs_ring_tb;
     .cfg_freq1(cfg_freq1),
     .cfg_load(cfg_load),
     .change_held(change_held),
+    .start_enable(start_enable),
     .clear_pulse(clear_pulse)
   );
 
@@ -283,6 +285,7 @@ module obs_ring_tb;
   bit          run_updates;
   int unsigned update_length;
   int unsigned update_elapsed;
+  bit          record_update;
   logic [2:0]  idle_phase;
   bit          count_preset;
   logic [31:0] count_value;
@@ -295,19 +298,25 @@ module obs_ring_tb;
       update_count <= 32'd0;
       update_cycles <= 32'd0;
       update_elapsed <= 0;
+      record_update <= 1'b0;
     end else if (update_idle) begin
       update_phase <= idle_phase;
       if (count_preset) begin
         update_count <= count_value;
         count_preset <= 1'b0;
-      end else if (run_updates && cfg_enable && !change_held) begin
+      end else if (run_updates && start_enable) begin
         update_idle <= 1'b0;
         update_phase <= 3'd1;
         update_count <= update_count + 32'd1;
         update_elapsed <= 0;
-        update_config[update_count + 32'd1] = core_config();
+        record_update <= 1'b1;
       end
     end else begin
+      // note the set one edge after the start, where a request applied at the start is active
+      if (record_update) begin
+        update_config[update_count] = core_config();
+        record_update <= 1'b0;
+      end
       update_elapsed <= update_elapsed + 1;
       update_phase <= 3'(1 + ((update_elapsed + 1) * 7) / update_length);
       if (update_elapsed + 1 >= update_length) begin
@@ -323,6 +332,7 @@ module obs_ring_tb;
   bit          rst_before;
   bit          idle_before;
   config_t     config_before;
+  logic [31:0] count_before;
   int unsigned clear_pulses;
   logic [31:0] clear_point;
   logic [31:0] change_point;
@@ -336,12 +346,12 @@ module obs_ring_tb;
       end else begin
         if (core_config() !== config_before) begin
           check(idle_before, "configuration changed while an update ran");
-          change_point = update_count + 32'd1;
+          change_point = count_before + 32'd1;
         end
         if (clear_pulse) begin
           check(idle_before, "clear pulse while an update ran");
           clear_pulses++;
-          clear_point = update_count + 32'd1;
+          clear_point = count_before + 32'd1;
         end
       end
     end
@@ -351,6 +361,8 @@ module obs_ring_tb;
     rst_before = rst;
     idle_before = update_idle;
     config_before = core_config();
+    // an update may start at the edge that applies a change, so count from the cycle before
+    count_before = update_count;
   end
 
   // Ring output monitor
