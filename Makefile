@@ -34,8 +34,9 @@ ORFS := taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	RTL_DIR=$(abspath $(RTL_DIR)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 # Stage inputs
+# No stage reads shift.sdc. The flow checks and sign-off read it.
 COMMON_INPUTS := $(addprefix $(FLOW_CONFIG):,Paths Design Constraints Macros Corners Library) \
-	flow/constraints/common.sdc flow/constraints/func.sdc flow/constraints/shift.sdc
+	flow/constraints/common.sdc flow/constraints/func.sdc
 SYNTH_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Synthesis flow/scripts/synth_keep.tcl $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(FLOW_CONFIG):Layers $(FLOW_CONFIG):Floorplan \
 	$(RESULTS)/1_synth.odb $(RESULTS)/1_2_yosys.v $(REPORTS)/synth_stat.txt \

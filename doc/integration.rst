@@ -73,7 +73,11 @@ clock          period        notes
 ``ring_clk``   10 ns         register ring, asynchronous to ``clk``
 =============  ============  ==============================================
 
-In scan shift mode both clocks run at 100 MHz and ``scan_en`` is 1. The
+In scan shift mode both clocks run at 100 MHz and ``scan_en`` is 1.
+``shift.sdc`` holds the scan flops' SE pins at 1 rather than the ``scan_en``
+port, because OpenSTA passes no clock through a clock gate whose test enable
+is constant. Keep it that way when you merge the constraints, or the flops
+behind the four unit clock gates are untimed in shift mode. The
 block has its own clock trees. The timing models give the latency from the
 ``clk`` pin to the registers, and the port arcs include it, so you balance
 the block's ``clk`` pin against the flops it talks to by that latency.

@@ -7,8 +7,13 @@ set_clock_uncertainty -setup 300 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
 # Scan on
-# Shift mode holds every scan mux and clock gate test enable on the scan path.
-set_case_analysis 1 [get_ports scan_en]
+# The constant is held on the scan flip-flops' SE pins, not on the scan_en port. A 1 on a clock
+# gate's test enable stops OpenSTA from passing the clock through the gate, which would leave every
+# flip-flop behind the four unit gates unclocked and its scan hops untimed. The gates are open in
+# shift mode either way. A netlist from before scan insertion has no SDFH cells, so this matches
+# nothing there.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && name == SE"]
 
 # Shared constraints
 # The flow reads a copy of this file from its results folder, and names this folder in OBS_CONSTRAINTS_DIR.

@@ -19,26 +19,20 @@ set failures {}
 
 # Unconstrained endpoints, unclocked registers and loops
 # check_setup also lists the reset synchronizer inputs, which set_max_delay bounds, so an endpoint
-# fails only when it has no setup slack at all. In shift mode OpenSTA passes no clock edge through
-# a clock gate whose test enable is held at 1, so the gated registers and the scan hops next to
-# them are untimed there and counted only.
+# fails only when it has no setup slack at all. Every other listed item fails, in both modes.
 with_output_to_variable setup_report {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
 set section ""
-set untimed 0
 foreach line [split $setup_report "\n"] {
   if {[regexp {^Warning: (.*)$} $line -> section]} {
     puts $line
-    set listed [expr {$mode eq "func" ? {unconstrained} : {unconstrained|no clock}}]
-    if {![regexp $listed $section]} {
+    if {![string match *unconstrained* $section]} {
       lappend failures $section
     }
   } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
-    if {$mode ne "func" && [regexp {unconstrained|no clock} $section]} {
-      incr untimed
-    } elseif {[string match *unconstrained* $section] && [string first / $name] >= 0
-              && [get_property [get_pins $name] slack_max] < 1e20} {
+    if {[string match *unconstrained* $section] && [string first / $name] >= 0
+        && [get_property [get_pins $name] slack_max] < 1e20} {
       puts "  $name, bounded by set_max_delay"
     } else {
       puts "  $name"
@@ -47,9 +41,6 @@ foreach line [split $setup_report "\n"] {
       }
     }
   }
-}
-if {$untimed} {
-  puts "Shift mode: $untimed endpoints or registers untimed behind clock gates held open"
 }
 
 # Macro placement

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(OBS_FUNC_SDC)
 
 # Free scan_en for the repairs
-# Functional mode holds scan_en at 0 and shift mode at 1. With the pin free, hold repair sees the
+# Functional mode holds scan_en at 0 and shift mode the SE pins at 1. With the pin free, hold repair sees the
 # functional paths and the scan hops together, on the tree that both modes use. The flow's later
 # stages read this state from 4_cts.sdc, and sign-off reads the mode files.
 unset_case_analysis [get_ports scan_en]
