@@ -63,8 +63,10 @@ Updates and timing at the ports
 While the active ``CTRL.ENABLE`` is 1 and no update is in progress, the core
 waits for a capture. The capture starts at the first rising edge of ``clk``
 at which ``ref0_valid`` is sampled high while the core waits, and that edge
-samples capture sample 0. The core waits again at most 8 cycles after the
-last error beat of band 1 has been accepted.
+samples capture sample 0. The core waits again at most 8 cycles after both
+bands' last error beats have been accepted, so ``ref0_valid`` sampled at edge
+E + 8 starts the next capture, where E is the edge that accepts the later of
+the two.
 
 Number the rising edges of ``clk`` so that edge 0 is the first at which
 ``rst_n`` is sampled high after a core reset. If capture sample 0 is sampled
@@ -73,8 +75,8 @@ latched phase is ``phase0_b = (NCO_FREQb x T0) mod 2^16``. Sample k of the
 capture therefore has phase ``NCO_FREQb x (T0 + k) mod 2^16``, which keeps
 sums coherent across captures.
 
-The update time (``UPDATE_CYCLES``) counts from edge K to the edge at which
-the 24th coefficient beat is accepted.
+``UPDATE_CYCLES`` is E - K, where E is the edge at which the 24th
+coefficient beat is accepted.
 
 Register ring
 -------------
@@ -97,10 +99,10 @@ A node performs a frame whose hop is 0 and whose ack is 0. A write stores the
 data in the addressed register and forwards the frame unchanged but for ack.
 A read forwards the frame with the register value in the data field. In both
 cases ack is set to 1. Any other frame is forwarded with its hop decremented
-if it is not zero, and unchanged if it is zero, so a frame that is already
-acknowledged passes through untouched. An unmapped address reads as 0 and
-ignores writes, and the frame is still acknowledged. A write to a read-only
-register is ignored.
+if it is not zero, and unchanged if it is zero, so a frame that a node has
+acknowledged, whose hop is 0, passes through untouched. An unmapped address
+reads as 0 and ignores writes, and the frame is still acknowledged. A write to
+a read-only register is ignored.
 
 Registers
 ---------
@@ -117,7 +119,7 @@ address  name             access  reset       fields
 0x003    NCO_FREQ1        RW      0x00000000  15:0 band 1 phase increment per clk cycle, unsigned
 0x004    LOAD             RW      0x00000010  15:0 diagonal loading of the solver, unsigned
 0x008    COMMIT           WO      0           bit 0 COMMIT sends CTRL, NCO_FREQ0, NCO_FREQ1 and LOAD;
-                                              bit 1 CLEAR empties the sums of both bands
+                                              bit 1 CLEAR empties the sums of both bands; reads as 0
 0x009    RING_STATUS      RO      0x00000002  bit 0 a commit or clear is waiting or in transfer;
                                               bit 1 a reload from the core is outstanding
 0x010    STATE            RO      0           2:0 update phase; 3 commit held in the core;
@@ -137,6 +139,8 @@ address  name             access  reset       fields
 0x01B    PHASE0           RO      0           15:0 band 0 start phase of the last capture; 31:16 band 1
 =======  ===============  ======  ==========  =========================================================
 
+Bits outside the listed fields read as 0 and ignore writes.
+
 The update phases in ``STATE`` are 0 idle, 1 capture, 2 demux, 3 alignment,
 4 accumulation, 5 solve, 6 coefficient output and 7 separation. "Core fresh"
 means that the core has been reset and has received no configuration since.
@@ -154,20 +158,24 @@ stored.
 
 Registers 0x010 to 0x01B read the ring side's copy of the core's status,
 which the core sends continuously. Until the first status arrives after a
-ring reset they read 0, and they follow the core with a delay of a few ring
-cycles.
+ring reset they read 0, and they follow the core with a delay of at most 8
+``ring_clk`` cycles.
 
 Commit and clear
 ----------------
 
-A write to ``COMMIT`` starts one transfer to the core carrying the whole
-configuration and the clear request. The core completes the handshake at once
-and holds the request. It takes effect in the first cycle in which no update
-is in progress, which is at once when the core is idle and otherwise when the
-running update ends, before the next capture starts. At that moment the
-active configuration is replaced, a clear empties the sums of both bands, and
+A write to ``COMMIT`` with bit 0 or bit 1 set starts one transfer to the
+core. The core takes the configuration only for bit 0 and empties the sums for
+bit 1. A write with neither bit does nothing. The core completes the handshake
+at once and holds the request. It takes effect in the first cycle in which no
+update is in progress. When the core is idle that is at once, and with ``clk``
+at 1.1 GHz the request takes effect within 2 ``ring_clk`` cycles of the ring
+edge that performs the write. Otherwise it takes effect when the running
+update ends, before the next capture starts. At that moment the active
+configuration is replaced, a clear empties the sums of both bands, and
 ``COMMIT_AT`` or ``CLEAR_AT`` is set to ``UPDATE_COUNT + 1``, the number of
-the first update that uses it. The set that the ring sends when the core
+the first update that uses it. A capture can start in that same cycle, and it
+then runs with the new set. The set that the ring sends when the core
 leaves reset counts as a commit, so ``COMMIT_AT`` reads 1 after a core
 reset.
 
@@ -215,11 +223,12 @@ reference sample is stored, and the core accepts no transfer from the ring.
 A core reset clears every pipeline and sets both bands' sums empty. A clear
 that is in transfer or held when the core is reset is dropped, because the
 reset empties the sums anyway, and a clear still waiting on the ring side is
-sent afterwards. The core
-then starts with the reset configuration (``ENABLE`` 0) and is fresh. When the
-ring sees the core leave reset it sends its committed set, so the core
-receives the configuration before its first capture. A commit made during a
-core reset is therefore not lost.
+sent afterwards. A clear written within 4 ``ring_clk`` cycles after ``rst_n``
+falls may be dropped or sent afterwards. The core then starts with the reset
+configuration (``ENABLE`` 0) and is fresh. When the ring sees the core leave
+reset it sends its committed set, so the core receives the configuration
+before its first capture. A commit made during a core reset is therefore not
+lost.
 
 While the ring is in reset ``ring_out_valid`` is 0 and frames are dropped.
 The ring's configuration registers return to their reset values and are then
@@ -230,8 +239,10 @@ because it was reset too, the reload is cancelled and the ring is the source
 of the configuration. A commit or clear written while the reload is
 outstanding waits until it finishes, and then sends the registers as they
 stand. ``RING_STATUS`` bit 1 is set from the ring reset until the first
-status arrives. A later partial write and commit
-therefore never reverts a field that software did not touch.
+status arrives. The first status arrives within 8 ``ring_clk`` cycles after
+``ring_rst_n`` rises, or after the core leaves reset if it is in reset then. A
+later partial write and commit therefore never reverts a field that software
+did not touch.
 
 Each side of each handshake is cleared while the other domain is in reset, so
 a reset of one domain alone leaves no half-finished transfer behind.
