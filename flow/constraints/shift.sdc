@@ -29,6 +29,8 @@ set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
 # Core clock ports
+# With the SE pins held, scan_en is timed only into the test enables of the clock gates, which are on
+# clk, so it has no ring_clk delay. A ring_clk delay would meet the one-period bound of the crossings.
 set core_inputs {obs_* ref0_* ref1_* err0_ready err1_ready coef_ready scan_en}
 set core_outputs {err0_valid err0_lin_* err0_imd_* err1_valid err1_lin_* err1_imd_* coef_valid coef_last coef_data[*]}
 for {set chain 0} {$chain < 15} {incr chain} {
@@ -47,5 +49,3 @@ set_input_delay {*}$ring_outside -max 4000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
-set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
