@@ -370,6 +370,16 @@ every cycle.
 A later RTL change needs a reason from a report, a review or a failing test,
 and is listed here with that reason.
 
+=======  =================================================================
+commit   change and reason
+=======  =================================================================
+6084d4a  A capture can start in the cycle that applies a held commit or
+         clear, with the enable that the request brings. Before it, the
+         ``ref0_valid`` edge of that cycle started no capture, so the
+         capture began one reference late (unit test ``control``, cases 1
+         to 5). The outline, pins and floorplan are unchanged.
+=======  =================================================================
+
 Clocks and resets
 -----------------
 

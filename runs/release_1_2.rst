@@ -1,0 +1,79 @@
+Release 1.2: capture start and shift-mode constraints
+=====================================================
+
+This run rebuilds both databases after two changes that reach the layout.
+The RTL at commit 6084d4a lets a capture start in the cycle that applies a
+held commit or clear. The shift-mode constraints at 4fd0c1e and 890678a
+hold the scan flops' SE pins at 1 instead of the ``scan_en`` port, so the
+timer passes the clock through the four unit clock gates. It runs as
+``make final NUM_CORES=14`` in the main checkout, with ``build/`` linked to
+a folder that started empty. Synthesis and floorplan ran at commit
+4fd0c1e, and global placement and every later stage at acd3ee3. The later
+commits change no stage input, since no stage reads ``shift.sdc``.
+
+The run is not finished. It has reached the detailed route of the frozen
+database. The routed repair, the closing ECO, the final report, the ECO on
+the variant kit, the views and both sign-off runs have not run, so no
+figure below is a sign-off figure.
+
+Shift mode before and after
+---------------------------
+
+The old ``shift.sdc`` set ``scan_en`` to 1 on the port. The constant reached
+the test enable of the four unit clock gates, and OpenSTA passes no clock
+through a gate whose test enable is constant. The flow check counted the
+resulting endpoints in shift mode and passed. It now fails on them. On this
+run's first global placement, with the old constraints::
+
+    Warning: There are 12498 unconstrained endpoints.
+    FLOW CHECK FAIL: unconstrained endpoint _128644_/SI
+
+11,534 of the 12,498 are SI pins. With the SE pins held instead, both modes
+list only the two reset synchronizer inputs, which ``set_max_delay`` bounds,
+and the check passes.
+
+Once the gates were open, a shift-mode timing of the clock-tree database on
+placement estimates found the four gate enables failing setup by up to
+3.37 ns at SS::
+
+    4000.00 4000.00 ^ input external delay
+      49.84 4049.84 ^ scan_en (in)
+      92.53 4211.88 ^ u_back_gate.u_cell/SE (ICGx2_ASAP7_75t_L)
+     909.00  909.00   max_delay
+           -3369.67   slack (VIOLATED)
+
+``scan_en`` had an input delay on ``ring_clk`` as well as on ``clk``, for
+the ring chain's SE pins. Those pins are now constant, so the ``ring_clk``
+delay served only to make a ``ring_clk`` to ``clk`` path into the gates,
+where the crossings' one-period bound applies. It was removed (890678a).
+Shift-mode setup on the same database and estimates is then at least
++337 ps at SS, and hold into the gate enables at least +221 ps at FF.
+
+Keep-out at global placement
+----------------------------
+
+The first global placement of this RTL failed the floorplan check (8 of 9):
+``scan_enable_buffer_1_832`` lay in the keep-out. The stitching places each
+scan enable buffer at the middle of its run of 32 flops, and one run passed
+round the keep-out corner. The keep-out clearance now runs again after the
+stitching (acd3ee3), and global placement ran again: 9 of 9 pass, and
+``signoff run --early`` on that database passed (lock, placement,
+exceptions, constrained, sdc).
+
+Stages so far
+-------------
+
+===========================================  =====================================
+figure                                       this run
+===========================================  =====================================
+placed instances, detailed placement         104,601
+setup WNS at SS, placed                      +1.4 ps
+hold buffers after the clock tree            2,242
+scan hops between clock leaves               6,339 before ordering, 779 after
+setup at SS and hold at FF after the tree    +25.0 ps, +9.1 ps
+global route                                 no overflow, 19.8% of the resources
+repair after the global route                51 hold buffers, 6 setup buffers
+===========================================  =====================================
+
+Release 1.1's global route also had no overflow at 19.8% of the resources,
+and its repair added 91 hold buffers.
