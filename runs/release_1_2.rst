@@ -11,8 +11,8 @@ a folder that started empty. Synthesis and floorplan ran at commit
 4fd0c1e, and global placement and every later stage at acd3ee3. The later
 commits change no stage input, since no stage reads ``shift.sdc``.
 
-The run is not finished. It has reached the detailed route of the frozen
-database. The routed repair, the closing ECO, the final report, the ECO on
+The run is not finished. It has reached the route after the routed repair
+of the frozen database. The closing ECO, the closing ECO, the final report, the ECO on
 the variant kit, the views and both sign-off runs have not run, so no
 figure below is a sign-off figure.
 
@@ -77,3 +77,29 @@ repair after the global route                51 hold buffers, 6 setup buffers
 
 Release 1.1's global route also had no overflow at 19.8% of the resources,
 and its repair added 91 hold buffers.
+
+First route
+-----------
+
+The detailed route took 75.7 minutes on 14 threads (83.9 minutes for the
+step) and ended with no violations and 637.0 mm of wire, at 37.3 GB at most. Most of the time
+goes to the first two passes, which each walk the whole die::
+
+    [INFO DRT-0199]   Number of violations = 36516.
+    [INFO DRT-0267] cpu time = 05:04:41, elapsed time = 00:23:49, memory = 31441.37 (MB), peak = 34018.80 (MB)
+    [INFO DRT-0199]   Number of violations = 4652.
+    [INFO DRT-0267] cpu time = 05:33:26, elapsed time = 00:25:59, memory = 33166.49 (MB), peak = 37264.11 (MB)
+    [INFO DRT-0199]   Number of violations = 3025.
+    [INFO DRT-0267] cpu time = 03:02:58, elapsed time = 00:14:31, memory = 32364.61 (MB), peak = 37264.11 (MB)
+    [INFO DRT-0199]   Number of violations = 79.
+    [INFO DRT-0267] cpu time = 01:34:07, elapsed time = 00:07:42, memory = 32086.48 (MB), peak = 37264.11 (MB)
+
+The routed repair read the route's extraction::
+
+    before  slow  setup WNS     29.9  TNS       0.0  hold WNS     -2.6  TNS      -2.6
+    before  fast  setup WNS    230.8  TNS       0.0  hold WNS     -3.3  TNS     -51.3
+    before  max slew violations 0, max capacitance violations 0
+    cells before repair 115310, after 115937, new or changed 627
+
+Release 1.1's first route had +12.9 ps of setup at SS and -4.5 ps of hold
+at FF on the same extraction.

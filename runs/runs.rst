@@ -44,6 +44,8 @@ release_1_1 (routed)        extraction  +12.9          0                    -4.5
 release_1_1                 signoff     +15.1          0                    +6.4        0         0       15,372
 release_1_1 (ECO routed)    extraction  -27.7          -258.2               +3.6        0         0       n/a
 release_1_1 (ECO)           signoff     +15.5          0                    +9.5        0         0       15,375
+release_1_2 (placed)        placement   +1.4           0                    -11.7       0         n/a     14,759
+release_1_2 (routed)        extraction  +29.9          0                    -3.3        0         0       n/a
 ==========================  ==========  =============  ===================  ==========  ========  ======  ==========
 
 (1) The detailed router's own count. Sign-off's routing and drc checks failed on the same
@@ -112,3 +114,8 @@ Records
   1.0 against 1.1 (``release_1_1 (routed)`` is the routed repair's
   extraction of the first route, ``release_1_1 (ECO routed)`` the ECO
   repair's extraction of the frozen route with the variant kit)
+* ``release_1_2.rst``: the run that rebuilds both databases after the
+  capture-start change to the RTL and the shift-mode constraints that hold
+  the SE pins, so far up to the routed repair of the frozen database
+  (``release_1_2 (routed)`` is the routed repair's extraction of the first
+  route)
