@@ -7,14 +7,14 @@ held commit or clear. The shift-mode constraints at 4fd0c1e and 890678a
 hold the scan flops' SE pins at 1 instead of the ``scan_en`` port, so the
 timer passes the clock through the four unit clock gates. It runs as
 ``make final NUM_CORES=14`` in the main checkout, with ``build/`` linked to
-a folder that started empty. Synthesis and floorplan ran at commit
-4fd0c1e, and global placement and every later stage at acd3ee3. The later
-commits change no stage input, since no stage reads ``shift.sdc``.
+a folder that started empty. Every stage ran from the inputs of commit
+acd3ee3. Synthesis and floorplan ran before that commit, from the same
+inputs, and the later commits change no stage input, since no stage reads
+``shift.sdc``.
 
-The run is not finished. It has reached the route after the routed repair
-of the frozen database. The closing ECO, the closing ECO, the final report, the ECO on
-the variant kit, the views and both sign-off runs have not run, so no
-figure below is a sign-off figure.
+The run is not finished. The frozen database is built to GDS, and a
+recording sign-off run on it passed (below). The ECO on the variant kit, the views
+and the release's sign-off runs of both databases have not run.
 
 Shift mode before and after
 ---------------------------
@@ -82,8 +82,8 @@ First route
 -----------
 
 The detailed route took 75.7 minutes on 14 threads (83.9 minutes for the
-step) and ended with no violations and 637.0 mm of wire, at 37.3 GB at most. Most of the time
-goes to the first two passes, which each walk the whole die::
+step) and ended with no violations and 637.0 mm of wire, at 37.3 GB at most.
+Most of the time goes to the first two passes, which each walk the whole die::
 
     [INFO DRT-0199]   Number of violations = 36516.
     [INFO DRT-0267] cpu time = 05:04:41, elapsed time = 00:23:49, memory = 31441.37 (MB), peak = 34018.80 (MB)
@@ -103,3 +103,63 @@ The routed repair read the route's extraction::
 
 Release 1.1's first route had +12.9 ps of setup at SS and -4.5 ps of hold
 at FF on the same extraction.
+
+The repair added 627 cells (hold buffers and resized cells), and the flow
+then routed every signal net again from its guides, in 81.4 minutes on 14
+threads, with no violations. 47,635 of the 109,770 signal nets got new
+wires, and the wire came to 637.6 mm::
+
+    detailed route attempt 1: 109675 nets routed around 0 held, 81.4 minutes, 0 violations
+    detailed route: signal nets 109770, wires changed 47635, at the end 0 router violations and 0 check faults
+
+The closing ECO, on sign-off's extraction of the repaired database, found
+setup and hold met at both corners and four pins over the 288 ps slew
+target, and swapped one inverter to a faster flavour::
+
+    before  slow  setup WNS     22.8  TNS       0.0  hold WNS     12.4  TNS       0.0
+    before  fast  setup WNS    235.8  TNS       0.0  hold WNS      8.6  TNS       0.0
+    route_eco: _099200_ from INVx4_ASAP7_75t_R to INVx4_ASAP7_75t_L for slew
+    pins over 288.0 ps of slew, 4 before and 0 after
+
+.. image:: release_1_2.png
+   :width: 480
+
+Sign-off of the frozen database
+-------------------------------
+
+``signoff run signoff/obs_analyzer.toml -j 14 --record`` on the final
+database took 52 minutes and wrote the frozen database's figures into
+``runs/signoff.csv``::
+
+    PASS  slack        36 of 36 items passed, 698 s
+    SIGNOFF PASS obs_analyzer: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Shift mode is now timed with the flops behind the clock gates, and its
+worst hold is the same scan hop from a port as in functional mode.
+
+=================================  ======================  ======================
+figure                             release 1.1, frozen     this run, frozen
+=================================  ======================  ======================
+setup at SS, func                  +15.1 ps                +22.8 ps
+setup at SS, shift                 +336.8 ps (a)           +328.2 ps
+hold at SS, TT, FF, both modes     +29.4, +16.6, +6.4 ps   +6.2, +8.2, +5.0 ps
+                                   (a)
+worst pin slew                     287.4 ps (SS)           278.9 ps (SS)
+clock pin slew at TT               32.1 ps                 36.8 ps
+port skew at SS                    29.0 ps                 22.4 ps
+IR drop, VDD and VSS               1.66%, 1.38%            1.66%, 1.38%
+power on the workload              106.6 mW                106.5 mW
+wire                               639.2 mm                637.6 mm
+shift-only hold buffers            200                     163
+=================================  ======================  ======================
+
+(a) without the flops behind the four unit clock gates, which release 1.1's
+shift-mode constraints left unclocked.
+
+This run's worst hold at every corner is a hop from a ``scan_in`` port
+into a flop behind a clock gate (``scan_in[0]`` to a demux flop at SS,
+``scan_in[12]`` to a solver flop at FF), and it is the same in both modes.
+Release 1.1's functional mode timed such hops too, on its own layout. Not run yet: the ECO on the variant kit, the views of both
+databases, the recording run of the ECO database, the release's ``make
+signoff`` and the project's own checks on the final netlists (scan shift,
+floorplan and layout, ECO exit checks).

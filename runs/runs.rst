@@ -46,6 +46,7 @@ release_1_1 (ECO routed)    extraction  -27.7          -258.2               +3.6
 release_1_1 (ECO)           signoff     +15.5          0                    +9.5        0         0       15,375
 release_1_2 (placed)        placement   +1.4           0                    -11.7       0         n/a     14,759
 release_1_2 (routed)        extraction  +29.9          0                    -3.3        0         0       n/a
+release_1_2                 signoff     +22.8          0                    +5.0        0         0       15,327
 ==========================  ==========  =============  ===================  ==========  ========  ======  ==========
 
 (1) The detailed router's own count. Sign-off's routing and drc checks failed on the same
