@@ -356,28 +356,46 @@ SIGNOFF_JOBS = $(NUM_CORES)
 # Add SIGNOFF_FLAGS=--release for the release, which allows no open item
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
-signoff: views
+.PHONY: signoff signoff-frozen signoff-eco own-checks
+signoff:
 	@status=0; \
-	echo "== signoff, frozen database"; \
+	$(MAKE) --no-print-directory signoff-frozen || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: passed"; fi; \
+	exit $$status
+
+# Put sign-off's parasitics and IR results of one run into its views: run folder, views folder
+define signoff_into_views
+	mkdir -p $(2)/ir
+	cp $(1)/parasitics/SS.spef $(1)/parasitics/TT.spef $(1)/parasitics/FF.spef $(2)/
+	cp $(1)/ir/*.voltage.csv $(2)/ir/
+	$(PYTHON) -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"]["ir"]; \
+		print("\n".join(item["name"] + ": " + item["text"] for item in check["items"] if item["name"].startswith("drop/")))' \
+		$(1)/report.json >$(2)/ir/figures.txt
+endef
+
+# Frozen database: views, signoff, then sign-off's results into the views
+signoff-frozen: views
+	@echo "== signoff, frozen database"
+	@status=0; \
 	signoff run signoff/obs_analyzer.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) >$(FLOW_OUT)/signoff.log 2>&1 || status=1; \
 	cat $(FLOW_OUT)/signoff.log; \
-	echo "== ECO database and its views"; \
-	$(MAKE) --no-print-directory eco-views || status=1; \
-	echo "== signoff, ECO database"; \
-	mkdir -p $(ECO_OUT); \
+	exit $$status
+	$(call signoff_into_views,build/signoff/obs_analyzer,$(FLOW_OUT)/views)
+
+# ECO database: views, signoff, then sign-off's results into the views
+signoff-eco: eco-views
+	@echo "== signoff, ECO database"
+	@status=0; \
 	signoff run signoff/obs_analyzer_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) >$(ECO_OUT)/signoff.log 2>&1 || status=1; \
 	cat $(ECO_OUT)/signoff.log; \
-	echo "== sign-off parasitics and IR results into the views"; \
-	for pair in obs_analyzer:$(FLOW_OUT)/views obs_analyzer_eco:$(ECO_OUT)/views; do \
-		run=build/signoff/$${pair%%:*}; views=$${pair#*:}; \
-		mkdir -p $$views/ir; \
-		cp $$run/parasitics/SS.spef $$run/parasitics/TT.spef $$run/parasitics/FF.spef $$views/ || status=1; \
-		cp $$run/ir/*.voltage.csv $$views/ir/ || status=1; \
-		$(PYTHON) -c 'import json, sys; check = json.load(open(sys.argv[1]))["checks"]["ir"]; \
-			print("\n".join(item["name"] + ": " + item["text"] for item in check["items"] if item["name"].startswith("drop/")))' \
-			$$run/report.json >$$views/ir/figures.txt || status=1; \
-	done; \
+	exit $$status
+	$(call signoff_into_views,build/signoff/obs_analyzer_eco,$(ECO_OUT)/views)
+
+# The project's own checks of both final databases, each with its bad inputs
+own-checks: $(STAMPS)/final.done $(ECO_STAMPS)/eco.done
+	@status=0; \
 	echo "== scan shift simulation, frozen and ECO netlists"; \
 	for netlist in $(RESULTS)/6_final.v $(ECO_RESULTS)/6_final.v; do \
 		SCAN_FULL=1 SCAN_RUN_LIMIT=1800 tests/scan/run.sh $$netlist $(FLOW_OUT)/scan/chains.txt \
@@ -398,5 +416,5 @@ signoff: views
 	tests/eco/cases/run_exit_cases.sh $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.gds \
 		$(ECO_OUT)/exit-cases || status=1; \
 	tests/eco/cases/run_variant_cases.sh $(ECO_PLATFORM) $(ECO_OUT)/variant-cases || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: FAILED"; else echo "make signoff: passed"; fi; \
+	if [ $$status -ne 0 ]; then echo "own checks: FAILED"; else echo "own checks: passed"; fi; \
 	exit $$status
