@@ -111,8 +111,8 @@ straps and the SRAMs' M4 supply stripes.
 
 The static drop inside the block, fed at its M9 pins, is part of the chip's
 2.5% per rail, because the drops of the levels add. Sign-off gives the
-frozen database of release 1.1 (run ``release_1_1``, TT at 0.70 V on the
-workload, 106.6 mW) 1.66% (11.6 mV) on VDD and 1.38% (9.65 mV) on VSS, both
+frozen database of release 1.2 (run ``release_1_2``, TT at 0.70 V on the
+workload, 106.5 mW) 1.66% (11.6 mV) on VDD and 1.38% (9.65 mV) on VSS, both
 worst at the working-matrix SRAM, so the chip's grid down to the straps has
 0.84% on VDD and 1.12% on VSS. The ECO database (107.0 mW) has 1.61%
 (11.3 mV) on VDD and 1.33% (9.34 mV) on VSS at the same place, so the
@@ -138,29 +138,30 @@ threshold-voltage swaps, and streams the GDS with the variant's cells. The
 repair and the closing ECO run a second time while a pin is still over
 288 ps of slew, 10% under its limit.
 
-What it changed in release 1.1 (run ``release_1_1``):
+What it changed in release 1.2 (run ``release_1_2``):
 
 =====================================  ==================  ==================
 figure                                 frozen              ECO
 =====================================  ==================  ==================
 banned instances, netlist and GDS      0                   0
-placed instances                       109,829             109,864
-cell area (um2)                        15,372              15,375
-setup at SS, func (ps)                 +15.1               +15.5
-hold at FF (ps)                        +6.4                +9.5
-worst pin slew (ps, limit 320)         287 (SS)            284 (SS)
-power on the workload (mW)             106.6               107.0
+placed instances                       109,360             109,392
+cell area (um2)                        15,327              15,330
+setup at SS, func (ps)                 +22.8               +15.3
+hold at FF (ps)                        +5.0                +4.4
+worst pin slew (ps, limit 320)         279 (SS)            288 (FF)
+power on the workload (mW)             106.5               107.0
 IR drop, VDD and VSS                   1.66%, 1.38%        1.61%, 1.33%
 =====================================  ==================  ==================
 
 No banned cell was in the frozen database, so none was replaced. The whole
-change comes from the added wire capacitance, which cost 27.7 ps of setup
-at SS before the repair. The repair put 10 buffers on 8 nets for slew,
-swapped the threshold voltage of 21 cells and the pins of 7 for setup, and
-added 25 hold buffers. After the new route the closing ECO swapped 11
-cells, and no pin was left over 288 ps, so one round was enough. The
-pins, the outline, the SRAMs and the keep-out are unchanged, and the
-project's exit checks compare them shape by shape.
+change comes from the added wire capacitance, which cost 29.6 ps of setup
+at SS before the repair. The first round's repair put 10 buffers on 8
+nets for slew, swapped the threshold voltage of 17 cells for setup and
+added 15 hold buffers. Its new route left one pin over the slew limit
+after the closing ECO, so a second round put 3 buffers on 2 nets, added 4
+hold buffers and routed again, and its closing ECO left no pin over
+288 ps. The pins, the outline, the SRAMs and the keep-out are unchanged,
+and the project's exit checks compare them shape by shape.
 
 Estimates
 ---------
@@ -182,16 +183,16 @@ GDS of the frozen database and its views, and ``signoff`` on
 its views, runs ``signoff`` on ``signoff/obs_analyzer_eco.toml``, and ends
 with the project's own checks of both databases. ``make final`` stops at
 the frozen database and ``make eco`` at the ECO database. ``build/`` holds
-every result. Set ``NUM_CORES=14`` to repeat the release run of 1.1 exactly: the
+every result. Set ``NUM_CORES=14`` to repeat the release run of 1.2 exactly: the
 flow gives the same result only at the same core count. On 14 cores the
-frozen database takes about five hours to its final report, and the ECO
-1 hour 53 minutes in one round (run ``release_1_1``).
+frozen database takes about four and a half hours to its final report, and
+the ECO 3 hours 30 minutes in two rounds (run ``release_1_2``).
 
 Port timing
 -----------
 
-The timing models of the frozen and the ECO database of release 1.1 (run
-``release_1_1``) give these figures, each the worst over the
+The timing models of the frozen and the ECO database of release 1.2 (run
+``release_1_2``) give these figures, each the worst over the
 ports of its group. Times are measured at the block's pins from the ``clk``
 or ``ring_clk`` pin, with 5 fF on every output. Latency is the models'
 clock tree path from the ``clk`` pin to the registers. Setup and hold are
@@ -203,22 +204,22 @@ on the slow and fast models.
 =================================  =========  ==========  ==========  ==========  ==========
 figure (ps)                        clock      frozen SS   frozen FF   ECO SS      ECO FF
 =================================  =========  ==========  ==========  ==========  ==========
-latency, min to max                ``clk``    279 to 387  166 to 251  289 to 403  172 to 262
-input setup, ``obs_*``             ``clk``    -119        -105        -131        -112
-input hold, ``obs_*``              ``clk``    183         138         196         145
-input setup, ``ref0_*, ref1_*``    ``clk``    -141        -103        -152        -110
-input hold, ``ref0_*, ref1_*``     ``clk``    221         146         232         153
-input setup, ready inputs          ``clk``    64          15          53          10
-input hold, ready inputs           ``clk``    193         144         210         150
-clock to output, error streams     ``clk``    551         314         573         325
-clock to output, ``coef_*``        ``clk``    671         401         701         419
-input setup, ``ring_in_*``         ring_clk   582         290         601         300
-clock to output, ``ring_out_*``    ring_clk   290         153         295         157
+latency, min to max                ``clk``    291 to 369  173 to 243  299 to 384  177 to 254
+input setup, ``obs_*``             ``clk``    -131        -109        -143        -115
+input hold, ``obs_*``              ``clk``    201         145         212         151
+input setup, ``ref0_*, ref1_*``    ``clk``    -132        -105        -141        -110
+input hold, ``ref0_*, ref1_*``     ``clk``    216         145         224         150
+input setup, ready inputs          ``clk``    29          -2          33          -5
+input hold, ready inputs           ``clk``    218         152         229         159
+clock to output, error streams     ``clk``    550         311         594         332
+clock to output, ``coef_*``        ``clk``    704         439         765         482
+input setup, ``ring_in_*``         ring_clk   677         361         695         370
+clock to output, ``ring_out_*``    ring_clk   292         152         300         156
 =================================  =========  ==========  ==========  ==========  ==========
 
 The SS column is at 0.63 V and 100 C, the FF column at 0.77 V. The ECO's
 wires are 15% heavier, so its latency and its clock-to-output times are
-longer by 3 to 30 ps.
+longer by 4 to 61 ps.
 
 The block meets its port budgets against the mean clock arrival at its
 registers, which these figures contain. In the chip you therefore launch the

@@ -5,16 +5,19 @@ This run rebuilds both databases after two changes that reach the layout.
 The RTL at commit 6084d4a lets a capture start in the cycle that applies a
 held commit or clear. The shift-mode constraints at 4fd0c1e and 890678a
 hold the scan flops' SE pins at 1 instead of the ``scan_en`` port, so the
-timer passes the clock through the four unit clock gates. It runs as
-``make final NUM_CORES=14`` in the main checkout, with ``build/`` linked to
-a folder that started empty. Every stage ran from the inputs of commit
-acd3ee3. Synthesis and floorplan ran before that commit, from the same
-inputs, and the later commits change no stage input, since no stage reads
-``shift.sdc``.
+timer passes the clock through the four unit clock gates. The frozen
+database was built with ``make final NUM_CORES=14`` and the ECO database
+with ``make eco NUM_CORES=14``, in the main checkout, with ``build/``
+linked to a folder that started empty. Every stage ran from the inputs of
+commit acd3ee3. Synthesis and floorplan ran before that commit, from the
+same inputs, and the later commits change no stage input, since no stage
+reads ``shift.sdc``.
 
-The run is not finished. The frozen database is built to GDS, and a
-recording sign-off run on it passed (below). The ECO on the variant kit, the views
-and the release's sign-off runs of both databases have not run.
+Each database then had a recording sign-off run of its own, and the
+release's steps ran at commit 06a3e47: ``make signoff-frozen``, ``make
+signoff-eco`` (both with ``SIGNOFF_FLAGS=--release``) and ``make
+own-checks``. They ran as separate commands, partly side by side, rather
+than as one ``make signoff``, to fit the session.
 
 Shift mode before and after
 ---------------------------
@@ -60,8 +63,8 @@ stitching (acd3ee3), and global placement ran again: 9 of 9 pass, and
 ``signoff run --early`` on that database passed (lock, placement,
 exceptions, constrained, sdc).
 
-Stages so far
--------------
+Frozen database stages
+----------------------
 
 ===========================================  =====================================
 figure                                       this run
@@ -159,7 +162,104 @@ shift-mode constraints left unclocked.
 This run's worst hold at every corner is a hop from a ``scan_in`` port
 into a flop behind a clock gate (``scan_in[0]`` to a demux flop at SS,
 ``scan_in[12]`` to a solver flop at FF), and it is the same in both modes.
-Release 1.1's functional mode timed such hops too, on its own layout. Not run yet: the ECO on the variant kit, the views of both
-databases, the recording run of the ECO database, the release's ``make
-signoff`` and the project's own checks on the final netlists (scan shift,
-floorplan and layout, ECO exit checks).
+Release 1.1's functional mode timed such hops too, on its own layout.
+
+ECO on the variant kit
+----------------------
+
+``make eco NUM_CORES=14`` took the frozen database through the late kit
+update in 210 minutes, in two rounds. The frozen database holds no banned
+cell, so none was replaced::
+
+    banned cells in the variant kit      244
+    banned instances before replacement  0
+    banned instances after replacement   0
+
+The variant's heavier wires cost 29.6 ps of setup at SS, from +22.8 ps at
+sign-off to -6.8 ps on the round's extraction. The first round's repair put
+10 buffers on 8 nets for slew, swapped the threshold voltage of 17 cells
+for setup and added 15 hold buffers, and the flow routed every signal net
+again from its guides (84.3 minutes, no violations)::
+
+    before  slow  setup WNS     -6.8  TNS      -8.2  hold WNS     17.1  TNS       0.0
+    before  fast  setup WNS    215.1  TNS       0.0  hold WNS      7.8  TNS       0.0
+    detailed route: signal nets 109795, wires changed 46871, at the end 0 router violations and 0 check faults
+
+The new route raised the slew of several large nets, and the closing ECO
+found 22 pins over 288 ps and four over the 320 ps limit. Its swaps left
+nine over 288 ps and one over the limit::
+
+    after   max slew violations 1, max capacitance violations 0
+    pins over 288.0 ps of slew 22 before and 9 after
+
+So the second round ran. Its repair put 3 buffers on the 2 nets still over
+288 ps and added 4 hold buffers, and the route of every net took 97.1
+minutes, again without violations. The closing ECO then swapped 9 cells and
+left no pin over 288 ps::
+
+    after   slow  setup WNS     15.3  TNS       0.0  hold WNS     17.3  TNS       0.0
+    after   fast  setup WNS    199.8  TNS       0.0  hold WNS      9.9  TNS       0.0
+    after   max slew violations 0, max capacitance violations 0
+    pins over 288.0 ps of slew 4 before and 0 after
+
+``make hold-buffers`` counts on both final databases:
+
+=======================  ========  ========
+hold buffers             frozen    ECO
+=======================  ========  ========
+shift only               163       166
+shift and functional     23        24
+functional               2,071     2,086
+SRAM inputs              582       582
+all                      2,839     2,858
+=======================  ========  ========
+
+``signoff run signoff/obs_analyzer_eco.toml -j 7 --record`` on the ECO
+database took 60 minutes and wrote its figures into ``runs/signoff.csv``
+in place of release 1.1's (commit 06a3e47)::
+
+    SIGNOFF PASS obs_analyzer_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Release sign-off
+----------------
+
+The frozen database's release run (``make signoff-frozen``, 7 jobs) ran
+beside the ECO's recording run and took 65 minutes with its views. The
+ECO's (``make signoff-eco``, 8 jobs) took 54 minutes, and ``make
+own-checks`` ran beside it in 38 minutes::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS obs_analyzer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS obs_analyzer_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    Floorplan check: 9 of 9 checks pass       (frozen and ECO; SLVT 625 of 109360 and 658 of 109392)
+    Exit cases: 15 of 15 bad inputs fail as expected
+    own checks: passed
+
+=================================  ===============  ===============  ===============
+figure                             1.1 ECO          1.2 frozen       1.2 ECO
+=================================  ===============  ===============  ===============
+setup at SS, func                  +15.5 ps         +22.8 ps         +15.3 ps
+setup at SS, shift                 +318.3 ps (a)    +328.2 ps        +314.8 ps
+hold at SS, TT, FF, both modes     +29.8, +17.4,    +6.2, +8.2,      +9.1, +10.1,
+                                   +9.5 ps (a)      +5.0 ps          +4.4 ps
+worst pin slew (limit 320 ps)      284.0 ps (SS)    278.9 ps (SS)    287.9 ps (FF)
+clock pin slew at TT               34.5 ps          36.8 ps          40.8 ps
+port skew at SS, ``clk``           32.2 ps          22.4 ps          20.5 ps
+IR drop, VDD and VSS               1.61%, 1.33%     1.66%, 1.38%     1.61%, 1.33%
+power on the workload              107.0 mW         106.5 mW         107.0 mW
+cell area                          15,375 um2       15,327 um2       15,330 um2
+placed instances                   109,864          109,360          109,392
+wire length                        639.1 mm         637.6 mm         637.6 mm
+=================================  ===============  ===============  ===============
+
+(a) without the flops behind the four unit clock gates.
+
+What was not run
+----------------
+
+The flow's own ``make lvs``, which fails as installed (signoff's LVS passed
+on both databases). ``make signoff`` was not run in one piece, and the
+databases were not rebuilt from a clean clone of the release commit, since
+the frozen database, the ECO and the sign-off runs take about ten hours in
+all. CI was not run on the release commit in this run.

@@ -47,6 +47,9 @@ release_1_1 (ECO)           signoff     +15.5          0                    +9.5
 release_1_2 (placed)        placement   +1.4           0                    -11.7       0         n/a     14,759
 release_1_2 (routed)        extraction  +29.9          0                    -3.3        0         0       n/a
 release_1_2                 signoff     +22.8          0                    +5.0        0         0       15,327
+release_1_2 (ECO routed)    extraction  -6.8           -8.2                 +7.8        0         0       n/a
+release_1_2 (ECO round 1)   extraction  +16.3          0                    +8.9        0         0       n/a
+release_1_2 (ECO)           signoff     +15.3          0                    +4.4        0         0       15,330
 ==========================  ==========  =============  ===================  ==========  ========  ======  ==========
 
 (1) The detailed router's own count. Sign-off's routing and drc checks failed on the same
@@ -115,8 +118,10 @@ Records
   1.0 against 1.1 (``release_1_1 (routed)`` is the routed repair's
   extraction of the first route, ``release_1_1 (ECO routed)`` the ECO
   repair's extraction of the frozen route with the variant kit)
-* ``release_1_2.rst``: the run that rebuilds both databases after the
-  capture-start change to the RTL and the shift-mode constraints that hold
-  the SE pins, so far up to the routed repair of the frozen database
-  (``release_1_2 (routed)`` is the routed repair's extraction of the first
-  route)
+* ``release_1_2.rst``: the release run of 1.2, which rebuilds both
+  databases after the capture-start change to the RTL and the shift-mode
+  constraints that hold the SE pins, with their sign-off (``release_1_2
+  (routed)`` is the routed repair's extraction of the first route,
+  ``release_1_2 (ECO routed)`` the ECO repair's extraction of the frozen
+  route with the variant kit, ``release_1_2 (ECO round 1)`` the closing
+  ECO's extraction after the first ECO round)
