@@ -262,4 +262,5 @@ The flow's own ``make lvs``, which fails as installed (signoff's LVS passed
 on both databases). ``make signoff`` was not run in one piece, and the
 databases were not rebuilt from a clean clone of the release commit, since
 the frozen database, the ECO and the sign-off runs take about ten hours in
-all. CI was not run on the release commit in this run.
+all. ``.ci/run`` on a clean clone of commit c3adb8c, with an empty HOME,
+passed its 13 steps in 26.4 minutes on 8 cores.
